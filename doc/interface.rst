@@ -48,10 +48,13 @@ as synchronous resets, so both clocks must run while a reset is asserted.
 
 * ``rst_n`` must stay low for at least 64 ``clk`` cycles and at least 4
   ``pclk`` cycles. It clears the feeder, all tiles, the request ports, the
-  counters, the registers and the core half of the APB crossing.
+  counters and the registers.
 * ``presetn`` must stay low for at least 4 ``pclk`` cycles. It clears the APB
-  interface and the core half of the crossing. The core registers, the
-  counters and the traffic carry on undisturbed.
+  interface. The core registers, the counters and the traffic carry on
+  undisturbed.
+* Each reset is synchronized into the other clock domain as well, and either
+  reset restarts both halves of the APB crossing, so its request and
+  acknowledge toggles start again at 0 together.
 * While the core is in reset, and for the synchronizer latency after
   ``rst_n`` rises, ``host_ready`` and every ``reqN_valid`` are low. An APB
   access that needs the core ends with ``apb_pslverr``.
