@@ -74,6 +74,11 @@ Front end to batch controller
      - front end
      - No record is held in the front end
 
+At most one flush marker is in the tile's front end at a time, because the
+top accepts no new flush until every tile has completed the last one. After
+reset the fill buffer is open, and ``fill_start`` is needed only after a close.
+``fill_closed`` comes in the same cycle as the batch's last ``fill_en``.
+
 After ``fill_closed`` the front end writes nothing until ``fill_start``. It
 never closes an empty batch. A batch closes when its 64th word is written or
 when a flush marker reaches the fill writer. Markers stay in order with the
