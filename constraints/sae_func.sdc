@@ -1,0 +1,111 @@
+# Urtite-SAE top level, functional mode
+
+set_units -time ps -capacitance fF
+
+# Clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Mode
+if {[info exists ::SIGNOFF_MODE]} {
+    # Sign-off holds scan_en low in this mode. The flow runs without SIGNOFF_MODE and
+    # leaves scan_en free, so that the shift paths get hold repair too.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {host_valid host_keep* host_data*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports req*_credit]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {rst_n presetn scan_en scan_in*}]
+
+# Loads
+set_load 5 [get_ports host_ready]
+set_load 10 [get_ports {req*_valid req*_last req*_addr* req*_mask* req*_data*}]
+set_load 5 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_load 5 [get_ports scan_out*]
+
+# Budgets count from the mean clock arrival at the registers, once the tree is built
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Host stream
+set_input_delay {*}$core -max 400 [get_ports {host_valid host_keep* host_data*}]
+set_input_delay {*}$core -min 0 [get_ports {host_valid host_keep* host_data*}]
+set_output_delay {*}$core -max 400 [get_ports host_ready]
+set_output_delay {*}$core -min 0 [get_ports host_ready]
+
+# Request ports
+set_input_delay {*}$core -max 500 [get_ports req*_credit]
+set_input_delay {*}$core -min 0 [get_ports req*_credit]
+set_output_delay {*}$core -max 500 [get_ports {req*_valid req*_last req*_addr* req*_mask* req*_data*}]
+set_output_delay {*}$core -min 0 [get_ports {req*_valid req*_last req*_addr* req*_mask* req*_data*}]
+
+# APB
+set_input_delay {*}$apb -max 4000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Scan
+# The chains carry data only in shift, where the tester has 2 ns. Here the scan pins get a
+# nominal 50 ps so that they stay timed, since a chain can end in a tile across the die.
+set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core -max 50 $core_chain_in
+set_input_delay {*}$core -min 0 $core_chain_in
+set_output_delay {*}$core -max 50 $core_chain_out
+set_output_delay {*}$core -min 0 $core_chain_out
+set_input_delay {*}$apb -max 50 [get_ports {scan_in[9]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$apb -max 50 [get_ports {scan_out[9]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[9]}]
+
+# Scan enable
+set_input_delay {*}$core -max 300 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+if {![info exists ::SIGNOFF_MODE]} {
+    # In the flow scan_en is free, and it reaches every flop through a long buffer tree.
+    # The tester gives it one shift cycle (5 ns) before a capture edge, in either domain.
+    set_max_delay 5000 -from [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM Liberty is typical only, so its delays get 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_64x256]
+
+# The tile's slow view also stands in for its typical one, so the tile is derated as a
+# typical-only view. Before the tile has views there is nothing to derate.
+set tile_views [get_lib_cells -quiet */sae_tile]
+if {[llength $tile_views]} {
+    set_timing_derate -cell_delay -early 0.90 $tile_views
+    set_timing_derate -cell_delay -late 1.10 $tile_views
+    set_timing_derate -cell_check -early 1.10 $tile_views
+    set_timing_derate -cell_check -late 1.10 $tile_views
+}
+
+# Resets
+# rst_n and presetn are asynchronous and only reach two-flop synchronizers in both domains.
+# Bound them to one core cycle and leave out hold, which a synchronizer does not need.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# APB crossing
+# The request and acknowledge toggles cross through two-flop synchronizers, and the address,
+# write data and read data are held until the far side has seen the toggle. One core cycle
+# bounds every crossing path, so held data settles before its synchronized toggle is used.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
+# Hold across the crossing is meaningless between asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
