@@ -67,7 +67,7 @@
       "tests/cases/stream_order.case",
       "tests/cases/stream_order.expect"
     ],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -1,0 +1,598 @@
+// Test sequences of sae_tb, one task for each +test= value
+
+  function automatic void set_credits(int latency_min, int latency_max, int stall_chance, int stall_max);
+    credit_latency_min = latency_min;
+    credit_latency_max = latency_max;
+    stall_per_mille = stall_chance;
+    stall_longest = stall_max;
+  endfunction
+
+  function automatic void shuffle_tiles(ref int order [PORTS]);
+    int pick;
+    int keep;
+    for (int i = 0; i < PORTS; i++) order[i] = i;
+    for (int i = PORTS - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      keep = order[i];
+      order[i] = order[pick];
+      order[pick] = keep;
+    end
+  endfunction
+
+  // Beat shapes
+  task automatic dense_beat(int lines, bit [31:0] line_base);
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      keys[lane] = tile_key(random_below(PORTS), line_base + random_below(lines), 4'(random_below(16)));
+      addends[lane] = random_word();
+    end
+    host_beat(4'hF, beat_data(keys, addends));
+  endtask
+
+  task automatic tile_beat(int tile, int lines, bit [31:0] line_base);
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      keys[lane] = tile_key(tile, line_base + random_below(lines), 4'(random_below(16)));
+      addends[lane] = random_word();
+    end
+    host_beat(4'hF, beat_data(keys, addends));
+  endtask
+
+  task automatic sparse_beat(int lines, bit [31:0] line_base);
+    bit [255:0] data;
+    data = random_data();
+    for (int lane = 0; lane < 4; lane++)
+      data[64*lane+32 +: 32] = tile_key(random_below(PORTS), line_base + random_below(lines), 4'(random_below(16)));
+    host_beat(4'(random_word()), data);
+    if (random_below(4) == 0) host_idle(1 + random_below(6));
+  endtask
+
+  // Sustained workload
+  // SELECT keeps its reset value 4, so a record's tile is key[6:4]. Each pair of
+  // beats splits the eight tiles into two random groups of four, so every beat
+  // addresses four different tiles and every tile gets two records in four beats.
+  task automatic run_workload();
+    bit [31:0] line_base [PORTS];
+    int order [PORTS];
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    int tile;
+
+    set_credits(32, 32, 0, 1);
+    for (int i = 0; i < PORTS; i++) line_base[i] = random_word() & 32'h00FF_FF00;
+
+    for (int pair = 0; pair < 2048; pair++) begin
+      shuffle_tiles(order);
+      for (int half = 0; half < 2; half++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          tile = order[4*half + lane];
+          keys[lane] = tile_key(tile, line_base[tile] + random_below(32), 4'(random_below(16)));
+          addends[lane] = random_word();
+        end
+        host_beat(4'hF, beat_data(keys, addends));
+      end
+    end
+  endtask
+
+  // Quarter load, then idle
+  task automatic run_quarter();
+    bit [255:0] data;
+    int lane;
+    int unsigned start_cycle;
+
+    set_credits(32, 32, 0, 1);
+    $display("FIGURE quarter_start_ns %0d", int'($realtime));
+    start_cycle = cycle;
+
+    for (int beat = 0; beat < 8192; beat++) begin
+      data = random_data();
+      lane = random_below(4);
+      host_beat(4'(1 << lane), data);
+    end
+    host_idle(1);
+    $display("FIGURE quarter_end_ns %0d", int'($realtime));
+    $display("FIGURE quarter_records_per_kcycle %0d", 8192 * 1000 / (cycle - start_cycle));
+
+    flush_and_wait();
+    wait_idle();
+
+    // Clock running, no traffic and no APB access
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    host_idle(3000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+  endtask
+
+  // Uniform addresses at full rate
+  task automatic run_uniform();
+    set_credits(32, 32, 0, 1);
+    for (int beat = 0; beat < 4096; beat++) host_beat(4'hF, random_data());
+  endtask
+
+  // Resets
+  bit background_run;
+  bit background_active;
+
+  task automatic host_background();
+    background_active = 1;
+    while (background_run) begin
+      if (random_below(8) == 0) sparse_beat(64, 32'h3000);
+      else dense_beat(64, 32'h3000);
+    end
+    @(negedge clk);
+    host_valid <= 1'b0;
+    background_active = 0;
+  endtask
+
+  // Returns on the falling edge after the minimum length
+  task automatic hold_core_reset();
+    fork
+      repeat (64) @(posedge clk);
+      repeat (4) @(posedge pclk);
+    join
+    @(negedge clk);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    realtime asserted;
+    int value_before;
+    int value_written;
+
+    set_credits(4, 40, 10, 20);
+    write_select(9);
+
+    // Each reset alone in mid-traffic, and both together
+    background_run = 1;
+    fork
+      host_background();
+    join_none
+    repeat (400) @(posedge clk);
+
+    fork
+      apb_transfer(0, STATUS_ADDRESS, 0, data, error, completed);
+      begin
+        repeat (3) @(negedge pclk);
+        presetn <= 1'b0;
+        repeat (4) @(posedge pclk);
+        @(negedge pclk);
+        presetn <= 1'b1;
+      end
+    join
+    apb_expect(SELECT_ADDRESS, 32'h1F, 9, "SELECT in the first access after an APB reset");
+    repeat (300) @(posedge clk);
+
+    fork
+      apb_transfer(0, RECORDS_ADDRESS, 0, data, error, completed);
+      begin
+        repeat (2) @(negedge pclk);
+        @(negedge clk);
+        rst_n <= 1'b0;
+        asserted = $realtime;
+        hold_core_reset();
+        rst_n <= 1'b1;
+      end
+    join
+    check_open_transfer(completed, error, asserted);
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset");
+    repeat (400) @(posedge clk);
+
+    fork
+      apb_transfer(0, STATUS_ADDRESS, 0, data, error, completed);
+      begin
+        repeat (3) @(negedge pclk);
+        @(negedge clk);
+        rst_n <= 1'b0;
+        presetn <= 1'b0;
+        hold_core_reset();
+        rst_n <= 1'b1;
+        presetn <= 1'b1;
+      end
+    join
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after both resets");
+    repeat (300) @(posedge clk);
+
+    background_run = 0;
+    wait (!background_active);
+    flush_and_wait();
+    wait_idle();
+
+    // Accesses while the core is held in reset
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_write(SELECT_ADDRESS, 12, 1, "SELECT during core reset");
+    apb_read(STATUS_ADDRESS, data, 1, "STATUS during core reset");
+    hold_core_reset();
+    rst_n <= 1'b1;
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT after a write during core reset");
+
+    // Each reset asserted in each cycle of one SELECT write; kind 0 is the
+    // core reset, 1 the APB reset and 2 both. The core reset also moves
+    // through the clk cycles inside the pclk cycle.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step < 8; step++) begin
+        value_before = 5 + step;
+        value_written = 20 + step;
+        write_select(value_before);
+
+        fork
+          apb_transfer(1, SELECT_ADDRESS, 32'(value_written), data, error, completed);
+          begin
+            @(negedge pclk);
+            repeat (step) @(negedge pclk);
+            if (kind != 1) repeat ((3 * step) % 10) @(negedge clk);
+            asserted = $realtime;
+            if (kind != 1) rst_n <= 1'b0;
+            if (kind != 0) presetn <= 1'b0;
+            if (kind == 1) begin
+              repeat (4) @(posedge pclk);
+              @(negedge pclk);
+            end else begin
+              hold_core_reset();
+            end
+            rst_n <= 1'b1;
+            presetn <= 1'b1;
+          end
+        join
+
+        if (kind == 0) check_open_transfer(completed, error, asserted);
+        if (kind == 1 && completed && error) fail("a valid SELECT write ended with pslverr before the APB reset");
+
+        if (kind == 1) begin
+          apb_read(SELECT_ADDRESS, data, 0, "SELECT in the first access after an APB reset");
+          if (completed && !error && data[4:0] != value_written)
+            fail($sformatf("SELECT %0d after an APB reset, the completed write gave %0d", data[4:0], value_written));
+          else if (data[4:0] != value_before && data[4:0] != value_written)
+            fail($sformatf("SELECT %0d after an APB reset, expected %0d or %0d", data[4:0], value_before, value_written));
+          select_value = data[4:0];
+          write_select(14);
+          repeat (100) @(posedge clk);
+          apb_expect(SELECT_ADDRESS, 32'h1F, 14, "SELECT later, with no replay of the cut write");
+        end else begin
+          apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset");
+          repeat (100) @(posedge clk);
+          apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT later, with no replay of the cut write");
+        end
+      end
+    end
+  endtask
+
+  // A transfer that is open when rst_n alone falls must end with pslverr. It may
+  // still end normally within the three pclk edges that the APB side needs to
+  // see the reset.
+  task automatic check_open_transfer(bit completed, bit error, realtime asserted);
+    if (!completed) fail("a transfer open at a core reset never ended");
+    else if (!error && apb_done_time > asserted + 30.0)
+      fail($sformatf("a transfer ended normally %0.1f ns after the core reset fell", apb_done_time - asserted));
+  endtask
+
+  // Flush edges
+  task automatic run_flush();
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    int reads;
+
+    expect_stalls = 0;
+
+    // An empty engine completes the flush at once
+    flush_engine();
+    wait_flush(reads);
+    if (reads > 2) fail($sformatf("a flush of an empty engine took %0d reads of FLUSH", reads));
+
+    // One record
+    keys[0] = tile_key(3, 32'h77, 4'd9);
+    addends[0] = 32'h1234;
+    host_beat(4'b0001, beat_data(keys, addends));
+    flush_and_wait();
+
+    // A tile's 256th record, then the marker right behind it
+    for (int beat = 0; beat < 64; beat++) tile_beat(2, 16, 32'h500);
+    flush_and_wait();
+
+    // Every tile is filled to 252 records, and the eight beats that complete
+    // the tiles go out in consecutive cycles while the FLUSH write crosses, so
+    // the marker lands between two of them in one of the windows. Where it lands
+    // is not known here, so the bench checks the memory image only.
+    for (int window = 2; window < 20; window += 6) begin
+      loose = 1;
+      batches_unknown = 1;
+      for (int beat = 0; beat < 63; beat++)
+        for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 16, 32'h600);
+      host_idle(1);
+      fork
+        apb_write(FLUSH_ADDRESS, 1, 0, "FLUSH against the 64th block");
+        begin
+          @(negedge pclk);
+          repeat (window) @(posedge clk);
+          for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 16, 32'h600);
+          host_idle(1);
+        end
+      join
+      wait_flush(reads);
+      flush_and_wait();
+      check_image();
+      leave_loose();
+    end
+
+    // Beats accepted while a flush is in progress go to the next batches
+    for (int beat = 0; beat < 150; beat++) dense_beat(64, 32'h900);
+    flush_engine();
+    for (int beat = 0; beat < 150; beat++) dense_beat(64, 32'h900);
+    wait_flush(reads);
+
+    // Partial blocks in every tile, then a hot key just short of a batch
+    for (int i = 0; i < 40; i++) sparse_beat(8, 32'hA00);
+    flush_and_wait();
+    keys[0] = tile_key(6, 32'h42, 4'd3);
+    for (int lane = 1; lane < 4; lane++) keys[lane] = keys[0];
+    for (int beat = 0; beat < 63; beat++) begin
+      for (int lane = 0; lane < 4; lane++) addends[lane] = random_word();
+      host_beat(4'hF, beat_data(keys, addends));
+    end
+    host_beat(4'b0111, beat_data(keys, addends));
+    flush_and_wait();
+  endtask
+
+  function automatic void leave_loose();
+    for (int port = 0; port < PORTS; port++) begin
+      expected[port].delete();
+      open_sum[port].delete();
+      open_count[port] = 0;
+      predicted_requests[port] = observed_requests[port];
+    end
+    loose = 0;
+  endfunction
+
+  // Directed cases written by the reference model
+  task automatic run_replay(string name);
+    string path;
+    string verb;
+    string rest;
+    int file;
+    int port;
+    int value;
+    bit [31:0] fields [9];
+    bit [31:0] word;
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    request_t request;
+
+    set_credits(4, 12, 0, 1);
+    expect_stalls = 0;
+
+    path = {"tests/cases/", name, ".expect"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(file, "%s", verb) == 1) begin
+      if (verb != "req") begin
+        fail($sformatf("%s: unknown line '%s'", path, verb));
+        break;
+      end
+      request = '0;
+      void'($fscanf(file, "%d %h %h", port, fields[0], fields[1]));
+      request.addr = fields[0][27:0];
+      request.mask = fields[1][15:0];
+      for (int w = 0; w < 16; w++) begin
+        void'($fscanf(file, "%h", word));
+        request.data[32*w +: 32] = word;
+      end
+      from_file[port].push_back(request);
+    end
+    $fclose(file);
+    use_file = 1;
+
+    path = {"tests/cases/", name, ".case"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fscanf(file, "%s", verb) == 1) begin
+      if (verb[0] == "#") begin
+        void'($fgets(rest, file));
+      end else if (verb == "beat") begin
+        for (int i = 0; i < 9; i++) void'($fscanf(file, "%h", fields[i]));
+        for (int lane = 0; lane < 4; lane++) begin
+          keys[lane] = fields[1 + 2*lane];
+          addends[lane] = fields[2 + 2*lane];
+        end
+        host_beat(4'(fields[0]), beat_data(keys, addends));
+      end else if (verb == "empty") begin
+        void'($fscanf(file, "%d", value));
+        repeat (value) host_beat(4'h0, random_data());
+      end else if (verb == "idle") begin
+        void'($fscanf(file, "%d", value));
+        host_idle(value);
+      end else if (verb == "flush") begin
+        flush_and_wait();
+      end else if (verb == "select") begin
+        void'($fscanf(file, "%d", value));
+        host_idle(1);
+        wait_idle();
+        write_select(value);
+      end else begin
+        fail($sformatf("%s: unknown verb '%s'", path, verb));
+        break;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Slow credits
+  task automatic run_credits();
+    set_credits(40, 300, 4, 400);
+    expect_stalls = 1;
+    for (int segment = 0; segment < 4; segment++) begin
+      for (int beat = 0; beat < 300; beat++) begin
+        if (random_below(6) == 0) sparse_beat(48, 32'hC00);
+        else dense_beat(48, 32'hC00);
+      end
+      if (segment % 2 == 1) flush_and_wait();
+    end
+  endtask
+
+  // Registers
+  task automatic run_apb();
+    bit [31:0] data;
+    bit [31:0] stalls;
+    bit [31:0] requests_snapshot;
+    bit [31:0] batches_snapshot;
+    int reads;
+    int bad_values [6] = '{0, 1, 2, 3, 30, 31};
+    bit [11:0] undecoded [6] = '{12'h00C, 12'h020, 12'h040, 12'h100, 12'h400, 12'hFFC};
+    bit [11:0] read_only [5] = '{STATUS_ADDRESS, RECORDS_ADDRESS, REQUESTS_ADDRESS, BATCHES_ADDRESS, STALLS_ADDRESS};
+
+    // Reset values
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT at reset");
+    apb_expect(FLUSH_ADDRESS, 32'h1, 0, "FLUSH at reset");
+    wait_idle();
+
+    // SELECT range
+    foreach (bad_values[i]) begin
+      apb_write(SELECT_ADDRESS, 32'(bad_values[i]), 1, $sformatf("SELECT %0d", bad_values[i]));
+      apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT after a refused write");
+    end
+    write_select(29);
+    write_select(4);
+
+    // Undecoded addresses and read-only registers
+    foreach (undecoded[i]) begin
+      apb_read(undecoded[i], data, 1, $sformatf("undecoded %03h", undecoded[i]));
+      apb_write(undecoded[i], random_word(), 1, $sformatf("undecoded %03h", undecoded[i]));
+    end
+    foreach (read_only[i]) apb_write(read_only[i], random_word(), 1, $sformatf("read-only %03h", read_only[i]));
+    apb_expect(SELECT_ADDRESS, 32'h1F, 4, "SELECT after refused writes elsewhere");
+    write_select(11);
+
+    // A FLUSH write of 0 flushes nothing
+    for (int beat = 0; beat < 20; beat++) sparse_beat(64, 32'h1000);
+    host_idle(1);
+    apb_write(FLUSH_ADDRESS, 0, 0, "FLUSH 0 with records held");
+    host_idle(600);
+    apb_expect(STATUS_ADDRESS, 32'h1, 0, "STATUS.idle with records held");
+
+    // SELECT written while busy. The credits turn slow here, so that the
+    // flushed batches of about 60 lines each must wait for credits.
+    set_credits(150, 250, 0, 1);
+    fork
+      for (int beat = 0; beat < 500; beat++) dense_beat(64, 32'h1100);
+      begin
+        repeat (150) @(posedge clk);
+        apb_write(SELECT_ADDRESS, 7, 1, "SELECT while busy");
+        apb_expect(SELECT_ADDRESS, 32'h1F, 11, "SELECT after a write while busy");
+        apb_expect(STATUS_ADDRESS, 32'h1, 0, "STATUS.idle while busy");
+      end
+    join
+    host_idle(1);
+
+    // A second flush while the first is in progress
+    flush_engine();
+    apb_write(FLUSH_ADDRESS, 1, 1, "FLUSH while a flush is in progress");
+    apb_expect(FLUSH_ADDRESS, 32'h1, 1, "FLUSH in progress");
+    apb_expect(STATUS_ADDRESS, 32'h3, 32'h2, "STATUS during a flush");
+    apb_write(FLUSH_ADDRESS, 0, 0, "FLUSH 0 during a flush");
+    wait_flush(reads);
+    wait_idle();
+    set_credits(4, 12, 0, 1);
+
+    // Counter snapshot: only a read of RECORDS takes a new one
+    check_counters(stalls);
+    requests_snapshot = observed_requests.sum();
+    batches_snapshot = observed_batches;
+    if (stalls == 0) fail("STALLS is 0 after the controller held credits back");
+    for (int beat = 0; beat < 100; beat++) dense_beat(16, 32'h1200);
+    flush_and_wait();
+    wait_idle();
+    apb_expect(REQUESTS_ADDRESS, '1, requests_snapshot, "REQUESTS from the old snapshot");
+    apb_expect(BATCHES_ADDRESS, '1, batches_snapshot, "BATCHES from the old snapshot");
+    apb_expect(STALLS_ADDRESS, '1, stalls, "STALLS from the old snapshot");
+  endtask
+
+  // Mixed traffic with random selects, credits and flush points
+  task automatic run_random();
+    int lines;
+    int kind;
+    int beats;
+    int reads;
+    int tile;
+    bit [31:0] line_base;
+    bit [31:0] hot [3];
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+
+    for (int segment = 0; segment < 12; segment++) begin
+      if (random_below(3) == 0) begin
+        host_idle(1);
+        flush_and_wait();
+        wait_idle();
+        write_select(4 + random_below(26));
+      end
+
+      case (random_below(3))
+        0: set_credits(2, 10, 0, 1);
+        1: set_credits(32, 32, 0, 1);
+        default: set_credits(30, 150, 5, 100);
+      endcase
+
+      lines = 1 + random_below(64);
+      line_base = random_word() & 32'h000F_FF00;
+      kind = random_below(4);
+      beats = 100 + random_below(300);
+      tile = random_below(PORTS);
+      for (int i = 0; i < 3; i++) hot[i] = tile_key(random_below(PORTS), line_base + i, 4'(random_below(16)));
+
+      for (int beat = 0; beat < beats; beat++) begin
+        case (kind)
+          0: dense_beat(lines, line_base);
+          1: sparse_beat(lines, line_base);
+          2: tile_beat(tile, lines, line_base);
+          default: begin
+            for (int lane = 0; lane < 4; lane++) begin
+              keys[lane] = hot[random_below(3)];
+              addends[lane] = random_word();
+            end
+            host_beat(4'(random_word()), beat_data(keys, addends));
+          end
+        endcase
+      end
+
+      if (random_below(2) == 0) begin
+        flush_engine();
+        for (int beat = 0; beat < random_below(40); beat++) dense_beat(lines, line_base);
+        wait_flush(reads);
+      end
+    end
+  endtask
+
+  // Figures
+  task automatic report_figures(bit [31:0] stalls);
+    $display("STALLS %0d", stalls);
+    case (test_name)
+      // batch_cycles is taken at the ports, from the edge that accepts the beat
+      // carrying a batch's 256th record to the edge of its last request beat.
+      // It includes the front end and any wait for a buffer, so it bounds the
+      // batch time from above. Batches closed by a flush are left out.
+      "workload": begin
+        $display("FIGURE batch_cycles %0d", longest_batch);
+        $display("FIGURE records_per_kcycle %0d", records_per_kcycle());
+      end
+      "uniform": begin
+        $display("FIGURE uniform_records_per_kcycle %0d", records_per_kcycle());
+        if (records_per_kcycle() < 1500)
+          fail($sformatf("uniform rate %0d records per 1,000 cycles, below the 1,500 floor", records_per_kcycle()));
+      end
+      "stream_order": begin
+        $display("FIGURE stream_order_batch_cycles %0d", longest_batch);
+        if (longest_batch > 600)
+          fail($sformatf("a batch with one stream below the other took %0d cycles, above 600", longest_batch));
+      end
+      default: ;
+    endcase
+  endtask
