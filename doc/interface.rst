@@ -143,9 +143,11 @@ port and pulses ``reqN_credit`` once for each request that leaves its slot.
 More than 16 requests are never outstanding, so the slots cannot overflow,
 whatever the controller's drain stalls. Credit pulses may come in consecutive
 cycles. A request goes out only while a credit is held. At one request every
-two cycles, 16 credits keep the port busy as long as each credit returns
-within 32 cycles of its request's first beat. Slower credits only slow the
-port.
+two cycles, 16 credits cover a loop of 32 cycles. The block's own part of the
+loop (the tile's counter and request register, and the east output and credit
+registers) takes four of them, so the port stays busy as long as each credit
+returns within 28 cycles of its request's first beat. Slower credits only
+slow the port.
 
 A credit pulse during ``rst_n`` is ignored. The controllers' request
 interfaces must be reset with ``rst_n``.

@@ -72,7 +72,9 @@ Front end to batch controller
        write from address 0
    * - ``front_idle``
      - front end
-     - No record is held in the front end
+     - No record is held in the front end outside the fill buffer. The batch
+       controller also watches ``fill_en``, because words written into a
+       fill buffer that has not closed yet are held too
 
 At most one flush marker is in the tile's front end at a time, because the
 top accepts no new flush until every tile has completed the last one. After
@@ -109,7 +111,9 @@ Batch controller to merger
    * - ``merge_done``
      - merger
      - Pulse: the last pass has received its last read, so both buffers are
-       free. The burst former may still hold the batch's last words
+       free. The merger and the burst former may still hold the batch's last
+       words, so the batch controller tracks a batch until its
+       ``bf_batch_sent``
    * - ``merge_busy``
      - merger
      - High from ``merge_start`` to ``merge_done``
