@@ -7,6 +7,7 @@ module sae_tb;
   localparam int SLOTS = 16;
   localparam int BATCH_RECORDS = 256;
   localparam int SELECT_RESET = 4;
+  localparam int CREDIT_ROUND_TRIP = 28;
 
   localparam bit [11:0] SELECT_ADDRESS = 12'h000;
   localparam bit [11:0] FLUSH_ADDRESS = 12'h004;

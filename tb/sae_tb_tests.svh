@@ -50,6 +50,7 @@
   endtask
 
   // Sustained workload
+  // Credits return at the contract's worst case, 28 cycles after the first beat.
   // SELECT keeps its reset value 4, so a record's tile is key[6:4]. Each pair of
   // beats splits the eight tiles into two random groups of four, so every beat
   // addresses four different tiles and every tile gets two records in four beats.
@@ -60,7 +61,7 @@
     bit [31:0] addends [4];
     int tile;
 
-    set_credits(32, 32, 0, 1);
+    set_credits(CREDIT_ROUND_TRIP, CREDIT_ROUND_TRIP, 0, 1);
     for (int i = 0; i < PORTS; i++) line_base[i] = random_word() & 32'h00FF_FF00;
 
     for (int pair = 0; pair < 2048; pair++) begin
@@ -82,7 +83,7 @@
     int lane;
     int unsigned start_cycle;
 
-    set_credits(32, 32, 0, 1);
+    set_credits(CREDIT_ROUND_TRIP, CREDIT_ROUND_TRIP, 0, 1);
     $display("FIGURE quarter_start_ns %0d", int'($realtime));
     start_cycle = cycle;
 
@@ -106,7 +107,7 @@
 
   // Uniform addresses at full rate
   task automatic run_uniform();
-    set_credits(32, 32, 0, 1);
+    set_credits(CREDIT_ROUND_TRIP, CREDIT_ROUND_TRIP, 0, 1);
     for (int beat = 0; beat < 4096; beat++) host_beat(4'hF, random_data());
   endtask
 
@@ -537,7 +538,7 @@
 
       case (random_below(3))
         0: set_credits(2, 10, 0, 1);
-        1: set_credits(32, 32, 0, 1);
+        1: set_credits(CREDIT_ROUND_TRIP, CREDIT_ROUND_TRIP, 0, 1);
         default: set_credits(30, 150, 5, 100);
       endcase
 
