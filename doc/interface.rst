@@ -127,7 +127,10 @@ Port N (0 to 7) serves subchannel N, fed by tile N.
      - One-cycle pulse that returns one credit
 
 A request is two beats in consecutive cycles, the first with ``reqN_last``
-low and the second with it high. The controller reads the line, adds each
+low and the second with it high. While ``reqN_valid`` is low, ``reqN_last``,
+``reqN_addr``, ``reqN_mask`` and ``reqN_data`` hold the values of the last
+beat sent, so the wires to the controller stay still between requests.
+Before the first request after reset their values are undefined. The controller reads the line, adds each
 masked word of the request to it modulo 2^32, and writes it back.
 
 Within one batch of a tile the requests come in ascending line address, and
