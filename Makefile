@@ -1,0 +1,149 @@
+# Urtite-SAE physical design flow
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= build/flow
+LIB_DIR := build/flow/lib
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith(("tb/", "model/"))))')
+
+SDC_sae_tile ?= constraints/sae_tile_func.sdc
+SDC_sae ?= constraints/sae_func.sdc
+
+TILE := $(BUILD)/sae_tile
+TOP := $(BUILD)/sae
+VIEWS := $(TILE)/abstract
+
+.PHONY: test flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
+	synth-top floorplan-top pdn-top place-top cts-tile route-tile final-tile cts-top route-top final-top \
+	clean-flow FORCE
+
+test:
+
+flow: place
+place: tile top
+tile: place-tile abstract-tile
+top: place-top
+
+synth-tile: $(TILE)/synth.v
+floorplan-tile: $(TILE)/floorplan.odb
+pdn-tile: $(TILE)/pdn.odb
+place-tile: $(TILE)/place.odb $(TILE)/place.png
+abstract-tile: $(VIEWS)/sae_tile.lef
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb $(TOP)/place.png
+
+cts-tile: $(TILE)/cts.odb
+route-tile: $(TILE)/route.odb
+final-tile: $(TILE)/final.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+
+clean-flow:
+	rm -rf $(BUILD)/sae_tile $(BUILD)/sae
+
+# Uncompressed kit Liberty, which ABC needs
+LIBS := $(foreach corner,SS FF,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
+	INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 \
+	SEQ_$(vt)_$(corner)_nldm_220123,$(LIB_DIR)/asap7sc7p5t_$(group).lib)))
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(KIT_LIB)/$*.lib.gz ]; then zcat $(KIT_LIB)/$*.lib.gz > $@; else cp $(KIT_LIB)/$*.lib $@; fi
+
+# A stage reruns when the hash of its inputs changes, not their dates
+%.sig: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(1) level, $(2) input checkpoint, $(3) script, $(4) corners, $(5) SDC, $(6) log name, $(7) more settings
+define openroad
+	env $(7) BUILD=$(BUILD) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
+	  LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) CORNERS="$(4)" FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	  /usr/bin/time -v -o $(BUILD)/$(1)/$(6).time openroad -no_init -exit $(3) > $(BUILD)/$(1)/$(6).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(6).log; exit 1; }
+endef
+
+define yosys
+	env BUILD=$(BUILD) LEVEL=$(1) OUT=$(BUILD)/$(1) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow LIB_DIR=$(LIB_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) RTL_FILES="$(RTL_FILES)" \
+	  /usr/bin/time -v -o $(BUILD)/$(1)/synth.time yosys -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+# Smaller palette keeps the picture under 300 KB
+define picture
+	convert $(1).full.png -colors 32 $(1).png
+	rm $(1).full.png
+endef
+
+# Tile
+$(TILE)/synth.sig: flow/synth.tcl flow/abc.script flow/settings_sae_tile.tcl $(RTL_FILES) | $(LIBS)
+$(TILE)/synth.v: $(TILE)/synth.sig
+	$(call yosys,sae_tile)
+
+$(TILE)/floorplan.sig: flow/open.tcl flow/scan.tcl flow/floorplan_tile.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/synth.v
+$(TILE)/floorplan.odb: $(TILE)/floorplan.sig
+	$(call openroad,sae_tile,netlist,flow/floorplan_tile.tcl,ss ff,$(SDC_sae_tile),floorplan)
+
+$(TILE)/pdn.sig: flow/open.tcl flow/pdn_tile.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/floorplan.odb
+$(TILE)/pdn.odb: $(TILE)/pdn.sig
+	$(call openroad,sae_tile,$(TILE)/floorplan.odb,flow/pdn_tile.tcl,ss ff,$(SDC_sae_tile),pdn)
+
+$(TILE)/place.sig: flow/open.tcl flow/place.tcl flow/stitch.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/pdn.odb
+$(TILE)/place.odb $(TILE)/place.png &: $(TILE)/place.sig
+	$(call openroad,sae_tile,$(TILE)/pdn.odb,flow/place.tcl,ss ff,$(SDC_sae_tile),place)
+	$(call picture,$(TILE)/place)
+
+# Views for the top, one corner per session
+$(TILE)/abstract.sig: flow/open.tcl flow/abstract.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/place.odb
+$(VIEWS)/sae_tile.lef $(VIEWS)/sae_tile_ss.lib $(VIEWS)/sae_tile_ff.lib &: $(TILE)/abstract.sig
+	@mkdir -p $(VIEWS)
+	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_ss,VIEWS=1)
+	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ff,$(SDC_sae_tile),abstract_ff,VIEWS=1)
+
+# Top
+TILE_VIEWS := $(VIEWS)/sae_tile.lef $(VIEWS)/sae_tile_ss.lib $(VIEWS)/sae_tile_ff.lib
+
+$(TOP)/synth.sig: flow/synth.tcl flow/abc.script flow/settings_sae.tcl $(RTL_FILES) | $(LIBS)
+$(TOP)/synth.v: $(TOP)/synth.sig
+	$(call yosys,sae)
+
+$(TOP)/floorplan.sig: flow/open.tcl flow/scan.tcl flow/floorplan_top.tcl flow/settings_sae.tcl $(SDC_sae) $(TOP)/synth.v $(TILE_VIEWS)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sig
+	$(call openroad,sae,netlist,flow/floorplan_top.tcl,ss ff,$(SDC_sae),floorplan)
+
+$(TOP)/pdn.sig: flow/open.tcl flow/pdn_top.tcl flow/settings_sae.tcl $(SDC_sae) $(TOP)/floorplan.odb $(TILE_VIEWS)
+$(TOP)/pdn.odb: $(TOP)/pdn.sig
+	$(call openroad,sae,$(TOP)/floorplan.odb,flow/pdn_top.tcl,ss ff,$(SDC_sae),pdn)
+
+# The top's scan chains run through the tiles, so their length is an input
+$(TILE)/scan.txt: $(TILE)/floorplan.odb
+
+$(TOP)/place.sig: flow/open.tcl flow/place.tcl flow/stitch.tcl flow/settings_sae.tcl $(SDC_sae) $(TOP)/pdn.odb $(TILE_VIEWS) \
+	$(TILE)/scan.txt
+$(TOP)/place.odb $(TOP)/place.png &: $(TOP)/place.sig
+	$(call openroad,sae,$(TOP)/pdn.odb,flow/place.tcl,ss ff,$(SDC_sae),place)
+	$(call picture,$(TOP)/place)
+
+# Later stages plug in here, each reading the checkpoint before it
+define later_stage
+$(BUILD)/$(1)/$(2).sig: flow/open.tcl flow/$(2).tcl flow/settings_$(1).tcl $(wildcard flow/backend_$(1).tcl) $$(SDC_$(1)) $(BUILD)/$(1)/$(3).odb
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
+	$$(call openroad,$(1),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl,ss ff,$$(SDC_$(1)),$(2))
+endef
+
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,cts)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))

@@ -1,0 +1,83 @@
+# Tile floorplan
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/scan.tcl
+
+# Synthesis buffers go, placement repair buffers what it needs
+remove_buffers
+
+# Size from the scan netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core_area [expr {$cell_area / $utilization}]
+
+# Height from the top's row pitch. The die is written with margins, so iterate once.
+set tile_die $core_area
+foreach pass {1 2} {
+  set top_core [expr {(8 * $tile_die + $sram_area_um2 + $top_own_area_um2) / $top_utilization}]
+  set top_height [expr {sqrt($top_aspect * $top_core)}]
+  set height [expr {2.16 * floor(($top_height / 4 - $row_channel_um) / 2.16)}]
+  set core_height [expr {$height - 2 * $core_margin_y}]
+  set width [expr {0.432 * ceil(($core_area / $core_height + 2 * $core_margin_x) / 0.432)}]
+  set tile_die [expr {$width * $height}]
+}
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Pins
+# The beat arrives from the feeder in the west and requests leave to the east,
+# so the north edge carries the beat on its west half and the request port on its east half.
+set beat [port_names {in_keep in_data flush in_room}]
+set request [port_names {req_credit req_valid req_last req_addr req_mask req_data evt_* idle flush_done}]
+set north [concat $beat $request]
+place_edge $north M5 north 1.0 [expr {$width - 1.0}]
+
+# Memory ports face the SRAM strip. Bit b of every port sits together,
+# so the strip's multiplexer for that bit stays local. Addresses and roles go in the middle.
+set control [port_names {fill_en fill_addr mrd_en mrd_addr mwr_en mwr_addr role_*}]
+set lower {}
+set upper {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  set group [list "mrd_data\[$bit\]" "fill_data\[$bit\]" "mwr_data\[$bit\]"]
+  if {$bit < 128} {
+    lappend lower {*}$group
+  } else {
+    lappend upper {*}$group
+  }
+}
+place_edge [concat $lower $control $upper] M4 east 1.0 [expr {$height - 1.0}]
+
+# The clock trunk and reset come up the channel below the row. The middle of the
+# south edge is the same point in the R0 and MY copies.
+set south [port_names {scan_in rst_n clk scan_en scan_out}]
+set middle [expr {$width / 2}]
+place_edge $south M5 south [expr {$middle - 0.048 * [llength $south]}] [expr {$middle + 0.048 * [llength $south]}]
+
+set unplaced [unplaced_ports]
+if {[llength $unplaced]} {
+  error "ports without a place: $unplaced"
+}
+
+# Taps
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R
+
+# Report
+set report [open $out/floorplan.txt w]
+puts $report [format "die           %.3f x %.3f um" $width $height]
+puts $report [format "core          %.3f x %.3f um" [expr {$width - 2 * $core_margin_x}] $core_height]
+puts $report [format "cell area     %.1f um2" $cell_area]
+puts $report [format "utilization   %.1f%%" [expr {100 * $cell_area / (($width - 2 * $core_margin_x) * $core_height)}]]
+puts $report [format "top estimate  %.1f x %.1f um" [expr {$top_height / $top_aspect}] $top_height]
+close $report
+report_cells $out/floorplan.txt
+
+write_db $out/floorplan.odb

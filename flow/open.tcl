@@ -1,0 +1,188 @@
+# Session setup shared by every OpenROAD stage
+source $::env(SETTINGS)
+
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+
+# Liberty by corner
+suppress_message STA 1212
+suppress_message STA 1140
+set corners $::env(CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {ss SS ff FF tt TT} $corner]
+  foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+  foreach lib $macro_libs {
+    read_liberty -corner $corner [string map [list %c $corner] $lib]
+  }
+}
+
+# Design
+if {$::env(IN) eq "netlist"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  read_lef $platform/lef/fakeram7_64x256.lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_verilog $out/synth.v
+  link_design $level
+} else {
+  read_db $::env(IN)
+}
+
+# The views of a block leave out the clock port's driving cell, which the timing
+# model would otherwise add to every arc
+if {[info exists ::env(VIEWS)]} {
+  set ::sae_views 1
+}
+read_sdc $::env(SDC)
+
+# Parasitics
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*]
+
+# Traces a clock pin's net back through gates and buffers to its port.
+# Returns the port name and whether a clock gate lies on the way.
+proc clock_origin {net} {
+  set gated 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gated]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set input ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
+      }
+      if {$input eq ""} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [list "" $gated]
+}
+
+# Cell census for the stage reports
+proc report_cells {file} {
+  set counts [dict create total 0 buffers 0 ties 0 taps 0 flops 0 gates 0 slvt 0 macros 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    dict incr counts total
+    switch -glob $name {
+      BUF* { dict incr counts buffers }
+      TIE* { dict incr counts ties }
+      TAPCELL* { dict incr counts taps }
+      SDFH* - DFF* { dict incr counts flops }
+      ICG* { dict incr counts gates }
+    }
+    if {[string match *_SL $name]} {
+      dict incr counts slvt
+    }
+  }
+  set total [dict get $counts total]
+  set logic [expr {$total - [dict get $counts buffers] - [dict get $counts ties] - [dict get $counts taps]}]
+  set report [open $file a]
+  puts $report "cells             $total"
+  puts $report "without buffers, ties and taps $logic"
+  puts $report "flops             [dict get $counts flops]"
+  puts $report "clock gates       [dict get $counts gates]"
+  puts $report "buffers           [dict get $counts buffers]"
+  puts $report "macros            [dict get $counts macros]"
+  puts $report [format "SLVT share        %.1f%%" [expr {$total ? 100.0 * [dict get $counts slvt] / $total : 0}]]
+  close $report
+}
+
+# Port names in bus order
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach port [get_ports -quiet $pattern] {
+      set name [get_full_name $port]
+      set index 0
+      regexp {\[([0-9]+)\]$} $name -> index
+      lappend bits [list $index $name]
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      lappend names [lindex $bit 1]
+    }
+  }
+  return $names
+}
+
+# Spreads pins evenly from low to high along one edge, alternating over the
+# given layers and snapped to each layer's tracks
+proc place_edge {names layers edge low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set tracks {M4 {0.048 0.012} M5 {0.048 0.012} M6 {0.064 0.016} M7 {0.064 0.016}}
+  set count [llength $names]
+  if {$count == 0} {
+    return
+  }
+  set step [expr {($high - $low) / $count}]
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    lassign [dict get $tracks $layer] pitch offset
+    set along [expr {$low + ($index + 0.5) * $step}]
+    set along [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
+    switch $edge {
+      north { set location [list $along $height] }
+      south { set location [list $along 0] }
+      east  { set location [list $width $along] }
+      west  { set location [list 0 $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+# Ports that no rule placed
+proc unplaced_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}

@@ -1,0 +1,44 @@
+# Top settings by stage
+
+# synthesis
+set clock_ps 1000
+set logic_vt {LVT SLVT}
+
+# floorplan
+set utilization 0.53
+set aspect 1.5
+set core_margin 2.16
+set row_channel_max 12.0
+set macro_halo 1.08
+set sram_gap 1.08
+set tap_distance 25
+
+# Share of the free width in each row for the feeder strip (west), the two
+# SRAM multiplexer strips and the request strip (east)
+set strip_share {west 0.30 mux 0.15 east 0.40}
+
+# power grid
+set rail_strap_pitch 10.8
+set upper_strap_pitch 10.8
+set top_strap_pitch 21.6
+
+# placement
+set place_density 0.70
+
+# The request ports' output and credit registers stand in the east strip beside their
+# pins, with room for the port buffers between them and the edge
+set edge_register_ports {req*}
+set edge_register_gap 6.0
+set top_layer M7
+set layer_adjustment 0.25
+
+# scan: clock port, chain count, first chain index. Core chains 0 to 7 run through
+# tile 0 to 7 first, whose two chains the RTL already links.
+set scan_chains {clk 9 0 pclk 1 9}
+set scan_tile_chains 8
+set scan_tail_flops 8
+set tile_scan_report $::env(BUILD)/sae_tile/scan.txt
+
+# tile views
+set macro_lefs [list $::env(BUILD)/sae_tile/abstract/sae_tile.lef]
+set macro_libs [list $::env(BUILD)/sae_tile/abstract/sae_tile_%c.lib]
