@@ -19,11 +19,25 @@ TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
 VIEWS := $(TILE)/abstract
 
-.PHONY: test flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
+.PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
 	synth-top floorplan-top pdn-top place-top cts-tile route-tile final-tile cts-top route-top final-top \
 	clean-flow FORCE
 
+# Landing checks, as CI runs them
 test:
+	bash scripts/landing.sh
+
+libs: $(LIBS)
+
+# Floorplan and scan targets of a placed level, and the check's own negative test
+check-floorplan-tile: $(TILE)/place.odb
+	LEVEL=sae_tile ODB=$< openroad -exit -no_splash flow/checks/floorplan.tcl
+
+check-floorplan-top: $(TOP)/place.odb
+	LEVEL=sae ODB=$< openroad -exit -no_splash flow/checks/floorplan.tcl
+
+check-floorplan-negative: $(TILE)/place.odb
+	LEVEL=sae_tile ODB=$< OUT=$(BUILD)/checks openroad -exit -no_splash flow/checks/floorplan_negative.tcl
 
 flow: place
 place: tile top
