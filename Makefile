@@ -27,8 +27,6 @@ VIEWS := $(TILE)/abstract
 test:
 	bash scripts/landing.sh
 
-libs: $(LIBS)
-
 # Floorplan and scan targets of a placed level, and the check's own negative test
 check-floorplan-tile: $(TILE)/place.odb
 	LEVEL=sae_tile ODB=$< openroad -exit -no_splash flow/checks/floorplan.tcl
@@ -69,6 +67,8 @@ clean-flow:
 LIBS := $(foreach corner,SS FF,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
 	INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 \
 	SEQ_$(vt)_$(corner)_nldm_220123,$(LIB_DIR)/asap7sc7p5t_$(group).lib)))
+
+libs: $(LIBS)
 
 $(LIB_DIR)/%.lib:
 	@mkdir -p $(@D)
@@ -161,3 +161,6 @@ endef
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,cts)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))
+
+# The project's own checks beyond sign-off
+include scripts/checks.mk

@@ -130,7 +130,8 @@ A request is two beats in consecutive cycles, the first with ``reqN_last``
 low and the second with it high. While ``reqN_valid`` is low, ``reqN_last``,
 ``reqN_addr``, ``reqN_mask`` and ``reqN_data`` hold the values of the last
 beat sent, so the wires to the controller stay still between requests.
-Before the first request after reset their values are undefined. The controller reads the line, adds each
+``reqN_last`` is low after reset. Before the first request after reset the
+other three are undefined. The controller reads the line, adds each
 masked word of the request to it modulo 2^32, and writes it back.
 
 Within one batch of a tile the requests come in ascending line address, and

@@ -618,8 +618,23 @@ again from it.
 Basis               Tile cells  Top's own cells   Total cells    um2 per tile cell
 ==================  ==========  ================  =============  ==================
 Plan estimate       26,000      17,000            225,000        0.2
-First synthesis
+First synthesis     64,114      38,158            551,070        0.147
 ==================  ==========  ================  =============  ==================
+
+The first synthesis (LVT base, slow corner, with inferred clock gates) gave a
+tile of 64,114 cells and 16,701 flops, about 2.5 times the estimate. Most of
+the difference is storage that the estimate left out: the 16-word queue ahead
+of the fill writer (4,096 flops), the burst former's 16-word input queue
+(about 3,960 flops), the merger's two prefetch queues (2,048 flops), and the
+pipeline registers of the ten-stage front end. The block sorter is a small
+part (786 flops). A width of 4 is already the smallest that keeps the batch
+time, and a width of 8 adds compare-exchange stages, so the width cannot bring
+the tile near 26,000 cells. We therefore correct the planned size to the
+synthesized one: about 64,000 cells per tile, 38,000 of the top's own, and
+about 550,000 in total (about 600,000 placed instances with buffers and taps).
+The outlines follow from it at the same utilizations: the tile is
+109.3 x 168.5 um (57.8% at the floorplan) and the top 492.5 x 738.7 um
+(52.8% with tiles and SRAMs at full area), still 1.5 times as tall as wide.
 
 Power grid and IR drop
 ----------------------

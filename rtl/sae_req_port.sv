@@ -20,9 +20,13 @@ module sae_req_port (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             port_valid <= 1'b0;
+            port_last <= 1'b0;
             req_credit <= 1'b0;
         end else begin
             port_valid <= req_valid;
+            if (req_valid) begin
+                port_last <= req_last;
+            end
             req_credit <= port_credit;
         end
     end
@@ -30,7 +34,6 @@ module sae_req_port (
     // Request beat
     always_ff @(posedge clk) begin
         if (req_valid) begin
-            port_last <= req_last;
             port_addr <= req_addr;
             port_mask <= req_mask;
             port_data <= req_data;

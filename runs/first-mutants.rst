@@ -1,0 +1,24 @@
+.. _first-mutants:
+
+Bench, coverage and first mutants
+---------------------------------
+
+With the full RTL the bench passed all ten runs at both levels. The workload
+gave ``batch_cycles`` 478 with credits returned at 32 cycles and 475 once the
+controller model returned them at the interface's 28-cycle limit, and
+``records_per_kcycle`` 4,000. Coverage of lines and branches passed at both
+levels.
+
+The first mutant runs missed the bars. At the top 20 of 30 mutants over all
+modules were caught (26 needed) and 17 of 20 in control logic. At the tile,
+which is tested where it stands in the top's bench, 25 of 30 were caught with
+one proved equivalent, and 13 of 20 in control logic (14 needed).
+
+Among the survivors, several change an output only while its valid is low.
+The interface now states that the request outputs hold the last beat between
+requests, so the bench can check them. Others change the counting of flush
+markers that wait on one batch, which only back-to-back flushes reach, and
+the STATUS idle flag while a beat is in the feeder. Two cannot be caught at
+the ports: a clock-gate enable of an SRAM stuck at 1 changes power only, and
+bit 6 of the output run length is never set, because no written run reaches
+64 words.

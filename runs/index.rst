@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of a level at full size and 1.0 GHz. Timing is at SS with
+5% OCV and the clock uncertainty in, from the stage's own estimate (placement
+parasitics with ideal clocks at placement, global-route parasitics after it).
+Records of the runs that decided something follow the table.
+
+=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
+Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   Overflow  DRC    Area um2      Record
+=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
+1      sae_tile  placement           6e0f0e0      +29.2   0          n/a       0         n/a    10,792        `tile-first-placement`_
+2      sae       placement           1fde659      -223.6  -5,441     n/a       n/a       n/a    192,418       `top-first-placement`_
+3      sae       placement           6e0f0e0      +75.6   0          n/a       3,951     n/a    193,839       `top-first-placement`_
+4      sae_tile  clock tree, route   6e0f0e0      -43.3   -179.5     +9.7      0         n/a    n/a           `tile-first-route`_
+=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
+
+Area is the cell area that OpenROAD reports (at the top with tiles and
+SRAMs). Hold is the worst of SS and FF. n/a means the stage did not produce
+the figure.
+
+.. include:: tile-first-placement.rst
+.. include:: top-first-placement.rst
+.. include:: tile-first-route.rst
+.. include:: first-mutants.rst

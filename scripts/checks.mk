@@ -1,0 +1,114 @@
+# Project checks that the sign-off command does not cover
+
+SHELL := /bin/bash
+CHECKS := build/checks
+CHECKS_FLOW ?= build/flow
+CHECKS_THREADS := 2
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+
+# Newest checkpoint of a level, by flow stage
+latest_db = $(firstword $(foreach stage,final route cts place pdn floorplan,$(wildcard $(CHECKS_FLOW)/$(1)/$(stage).odb)))
+
+.PHONY: checks checks-negative \
+	check-xsim check-xsim-negative \
+	check-gating check-gating-negative \
+	check-scanshift check-scanshift-negative \
+	check-floorplan-figures check-floorplan-figures-negative \
+	check-clock check-clock-negative \
+	check-power check-power-negative
+
+checks: check-xsim check-gating check-scanshift check-floorplan-figures check-clock check-power
+checks-negative: check-xsim-negative check-gating-negative check-scanshift-negative \
+	check-floorplan-figures-negative check-clock-negative check-power-negative
+
+# Four-state reset check
+check-xsim:
+	scripts/xsim.sh $(CHECKS)/xsim
+
+check-xsim-negative:
+	scripts/xsim_negative.sh
+
+# Gated flops and SLVT share
+check-gating:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; TILE_DB=$(call latest_db,sae_tile) TOP_DB=$(call latest_db,sae) \
+	  $(CHECKS_OPENROAD) scripts/gating.tcl 2>&1 | tee $(CHECKS)/gating.log
+
+check-gating-negative:
+	@mkdir -p $(CHECKS)/gating_negative
+	IN_DB=$(call latest_db,sae_tile) OUT_DB=$(CHECKS)/gating_negative/sae_tile.odb \
+	  $(CHECKS_OPENROAD) scripts/gating_negative.tcl > $(CHECKS)/gating_negative/bypass.log 2>&1
+	TILE_DB=$(CHECKS)/gating_negative/sae_tile.odb TOP_DB=$(call latest_db,sae) \
+	  $(CHECKS_OPENROAD) scripts/gating.tcl > $(CHECKS)/gating_negative/gating.log 2>&1 || true
+	grep -E "^(gated|GATING)" $(CHECKS)/gating_negative/gating.log
+	grep -qx "GATING FAIL" $(CHECKS)/gating_negative/gating.log
+	@echo "GATING NEGATIVE PASS: a tile without clock gates was refused"
+
+# Scan shift through every chain, tile first because the top's chains run through it
+check-scanshift:
+	@rm -rf $(CHECKS)/scanshift
+	status=0; \
+	scripts/scanshift.sh sae_tile "$(call latest_db,sae_tile)" $(CHECKS)/scanshift/sae_tile || status=1; \
+	scripts/scanshift.sh sae "$(call latest_db,sae)" $(CHECKS)/scanshift/sae \
+	  $(CHECKS)/scanshift/sae_tile/sae_tile_chains.txt || status=1; \
+	exit $$status
+
+check-scanshift-negative:
+	@rm -rf $(CHECKS)/scanshift_negative
+	@mkdir -p $(CHECKS)/scanshift_negative
+	IN_DB=$(call latest_db,sae_tile) OUT_DB=$(CHECKS)/scanshift_negative/sae_tile.odb \
+	  $(CHECKS_OPENROAD) scripts/scanshift_negative.tcl > $(CHECKS)/scanshift_negative/tie.log 2>&1
+	! scripts/scanshift.sh sae_tile $(CHECKS)/scanshift_negative/sae_tile.odb $(CHECKS)/scanshift_negative/sae_tile
+	grep -Eq "[1-9][0-9]* wrong" $(CHECKS)/scanshift_negative/sae_tile/shift.log
+	@echo "SCAN NEGATIVE PASS: a flop with its scan enable tied low broke the shift"
+
+# Utilization and channels at the floorplan
+check-floorplan-figures:
+	@mkdir -p $(CHECKS)
+	set -o pipefail; TILE_DB=$(CHECKS_FLOW)/sae_tile/floorplan.odb TOP_DB=$(CHECKS_FLOW)/sae/floorplan.odb \
+	  $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl 2>&1 | tee $(CHECKS)/floorplan_figures.log
+
+check-floorplan-figures-negative:
+	@mkdir -p $(CHECKS)/floorplan_negative
+	IN_DB=$(CHECKS_FLOW)/sae/floorplan.odb OUT_DB=$(CHECKS)/floorplan_negative/sae.odb \
+	  $(CHECKS_OPENROAD) scripts/floorplan_negative.tcl > $(CHECKS)/floorplan_negative/move.log 2>&1
+	TILE_DB=$(CHECKS_FLOW)/sae_tile/floorplan.odb TOP_DB=$(CHECKS)/floorplan_negative/sae.odb \
+	  $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl > $(CHECKS)/floorplan_negative/figures.log 2>&1 || true
+	grep -E "^(widest|FLOORPLAN)" $(CHECKS)/floorplan_negative/figures.log
+	awk '$$1 == "channel" && $$2 ~ /g_sub.\[0/ && $$3 ~ /g_sub.\[2/ && $$4 + 0 > 13 {moved = 1} END {exit !moved}' \
+	  $(CHECKS)/floorplan_negative/figures.log
+	grep -qx "FLOORPLAN FAIL" $(CHECKS)/floorplan_negative/figures.log
+	@echo "FLOORPLAN NEGATIVE PASS: the widened channel was refused"
+
+# Flat clock insertion delay and skew, from the clock-tree stage on
+latest_cts_db = $(firstword $(foreach stage,final route cts,$(wildcard $(CHECKS_FLOW)/$(1)/$(stage).odb)))
+
+check-clock:
+	@rm -rf $(CHECKS)/clock
+	CHECKS_FLOW=$(CHECKS_FLOW) scripts/clock.sh "$(call latest_cts_db,sae_tile)" "$(call latest_cts_db,sae)" $(CHECKS)/clock
+
+check-clock-negative:
+	@rm -rf $(CHECKS)/clock_negative
+	@mkdir -p $(CHECKS)/clock_negative
+	test -n "$(call latest_cts_db,sae_tile)" || { echo "CLOCK NEGATIVE FAIL: no clock-tree database of the tile"; exit 1; }
+	IN_DB=$(call latest_cts_db,sae_tile) OUT_DB=$(CHECKS)/clock_negative/cts.odb \
+	  $(CHECKS_OPENROAD) scripts/clock_negative.tcl > $(CHECKS)/clock_negative/buffers.log 2>&1
+	! CHECKS_FLOW=$(CHECKS_FLOW) scripts/clock.sh $(CHECKS)/clock_negative/cts.odb "$(call latest_cts_db,sae)" $(CHECKS)/clock_negative
+	grep -q "^skew" $(CHECKS)/clock_negative/clock.log
+	@echo "CLOCK NEGATIVE PASS: the delayed flop was refused"
+
+# Standard-cell power at full, quarter and idle load
+check-power:
+	@rm -rf $(CHECKS)/power
+	CHECKS_FLOW=$(CHECKS_FLOW) scripts/power.sh "$(call latest_db,sae_tile)" "$(call latest_db,sae)" $(CHECKS)/power
+
+# With its clock gates bypassed the tile clocks every flop at idle, which the idle limit must catch
+check-power-negative:
+	@rm -rf $(CHECKS)/power_negative
+	@mkdir -p $(CHECKS)/power_negative
+	IN_DB=$(call latest_db,sae_tile) OUT_DB=$(CHECKS)/power_negative/sae_tile.odb \
+	  $(CHECKS_OPENROAD) scripts/gating_negative.tcl > $(CHECKS)/power_negative/bypass.log 2>&1
+	! CHECKS_FLOW=$(CHECKS_FLOW) scripts/power.sh $(CHECKS)/power_negative/sae_tile.odb "$(call latest_db,sae)" \
+	  $(CHECKS)/power_negative/run
+	awk '$$1 == "idle" && $$3 == "mW" && $$4 + 0 > 15 {found = 1} END {exit !found}' $(CHECKS)/power_negative/run/summary.txt
+	@echo "POWER NEGATIVE PASS: the idle share of the ungated tile was over its limit"
