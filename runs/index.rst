@@ -12,7 +12,7 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 1      sae_tile  placement           6e0f0e0      +29.2   0          n/a       0         n/a    10,792        `tile-first-placement`_
 2      sae       placement           1fde659      -223.6  -5,441     n/a       n/a       n/a    192,418       `top-first-placement`_
 3      sae       placement           6e0f0e0      +75.6   0          n/a       3,951     n/a    193,839       `top-first-placement`_
-4      sae_tile  clock tree, route   6e0f0e0      -43.3   -179.5     +9.7      0         n/a    n/a           `tile-first-route`_
+4      sae_tile  detailed route      6e0f0e0      -43.3   -179.5     +9.7      0         12,100 n/a           `tile-first-route`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and

@@ -1,0 +1,55 @@
+# Top back-end settings by stage
+
+# clock tree
+set clock_layers M4-M7
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 20
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 30
+set clock_gate_master ICGx4_ASAP7_75t_L
+set clock_largest_buffer BUFx24_ASAP7_75t_L
+set clock_upsize_slew_ps 45
+set clock_split_slew_ps 60
+set clock_target_ps 530
+
+# SRAMs that share a clock net with registers are hung on the register tree after it is built
+set sram_masters {fakeram7_64x256}
+
+# The tiles stay on the macro tree, and the top's own registers trail their clock pins by
+# the tile's own latency at SS. That is the tile's mean register arrival less the arrival
+# at its clock pin, both at SS in the routed tile.
+set tile_masters {sae_tile}
+set tile_clock_latency_ps 280
+set delay_buffer BUFx4_ASAP7_75t_L
+
+# timing repair
+set setup_margin 0
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# global route
+set signal_layers M2-M7
+set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+
+# Detailed routing starts only above these slacks at global route (setup at SS, hold at
+# any corner)
+set route_wns_floor_ps -60
+set route_hold_floor_ps -20
+
+# detailed route
+set route_end_iteration 64
+
+# final
+
+# Fillers come in every Vt in use, since the taps are RVT and a gap next to one needs an RVT filler
+set fill_masters {}
+foreach vt {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+set write_views 0
+set macro_gds [list $::env(BUILD)/sae_tile/final.gds]
+set picture_width 480

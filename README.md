@@ -12,8 +12,10 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 ![Top level after placement: four rows of two tiles with three SRAM columns each](doc/images/sae_place.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size and 1.0 GHz, and the testbench passes on the RTL. Clock trees,
-routing, GDS and the whole sign-off run are the next work.
+full size and 1.0 GHz, and the testbench passes on the RTL. The tile has a
+clock tree and a global route with no overflow; its detailed route was
+stopped unconverged (about 12,100 violations). Routing, GDS and the whole
+sign-off run are the next work.
 
 ## Targets and results
 
@@ -25,7 +27,7 @@ otherwise. Runs are described in `runs/`.
 | Setup at SS with 5% OCV, tile | met | +29.2 ps placed (ideal clocks); -43.3 ps at global route after repair | tile placement; tile global route | open |
 | Setup at SS with 5% OCV, top | met | +75.6 ps placed (ideal clocks) | top placement | open |
 | Hold at SS and FF, tile | met | +17.3 ps (SS), +9.7 ps (FF) at global route | tile global route | open, not extracted |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 242 to 379 ps at SS (budget about 200 ps); flat not measured | tile clock tree | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 263 to 354 ps at SS (budget about 200 ps); flat not measured | tile clock tree | open |
 | SLVT share | at most 32% | 2.5% tile, 2.3% top (placed) | placement | met at placement |
 | Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | placement | met at placement |
 | Idle power | at most 15% of full load | not measured | | open |
