@@ -67,7 +67,7 @@
       "tests/cases/stream_order.case",
       "tests/cases/stream_order.expect"
     ],
-    "seconds": 8,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

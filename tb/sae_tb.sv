@@ -8,6 +8,7 @@ module sae_tb;
   localparam int BATCH_RECORDS = 256;
   localparam int SELECT_RESET = 4;
   localparam int CREDIT_ROUND_TRIP = 28;
+  localparam int BATCH_CYCLES = 480;
 
   localparam bit [11:0] SELECT_ADDRESS = 12'h000;
   localparam bit [11:0] FLUSH_ADDRESS = 12'h004;
@@ -170,6 +171,13 @@ module sae_tb;
   // Request assembly
   bit in_second [PORTS];
   request_t partial [PORTS];
+
+  // Last beat of each port, which its outputs hold while valid is low
+  bit beat_seen [PORTS];
+  bit held_last [PORTS];
+  bit [27:0] held_addr [PORTS];
+  bit [15:0] held_mask [PORTS];
+  bit [255:0] held_data [PORTS];
 
   // Figures
   int unsigned longest_batch;
@@ -347,7 +355,18 @@ module sae_tb;
   endfunction
 
   function automatic void watch_port(int port);
+    if (!req_valid[port] && beat_seen[port])
+      if (req_last[port] !== held_last[port] || req_addr[port] !== held_addr[port] ||
+          req_mask[port] !== held_mask[port] || req_data[port] !== held_data[port])
+        fail($sformatf("port %0d: outputs moved while valid was low (addr %07h mask %04h, last beat addr %07h mask %04h)",
+                       port, req_addr[port], req_mask[port], held_addr[port], held_mask[port]));
+
     if (req_valid[port]) begin
+      beat_seen[port] = 1;
+      held_last[port] = req_last[port];
+      held_addr[port] = req_addr[port];
+      held_mask[port] = req_mask[port];
+      held_data[port] = req_data[port];
       if (!in_second[port]) begin
         if (req_last[port]) fail($sformatf("port %0d: last high on a first beat", port));
         partial[port] = '0;
@@ -416,8 +435,12 @@ module sae_tb;
     // Request beats during rst_n are not judged, because a reset may cut a
     // request and a random start state shows anything before reset acts.
     for (int port = 0; port < PORTS; port++)
-      if (rst_n) watch_port(port);
-      else in_second[port] = 0;
+      if (rst_n) begin
+        watch_port(port);
+      end else begin
+        in_second[port] = 0;
+        beat_seen[port] = 0;
+      end
 
     credit_next = '0;
     if (rst_n)
@@ -509,8 +532,11 @@ module sae_tb;
     apb_paddr <= 12'(random_word());
     apb_pwdata <= random_word();
 
-    if (completed && waits == 0)
-      fail($sformatf("apb: pready high in the first access cycle at address %03h, before any crossing", address));
+    // The acknowledge comes back through two pclk flops after the core has
+    // acted, and the core acts no earlier than the edge that launches the
+    // access, so pready cannot be seen before the third edge of the access phase.
+    if (completed && waits < 2)
+      fail($sformatf("apb: pready after %0d wait cycles at address %03h, faster than the crossing and back", waits, address));
   endtask
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data, bit expect_error, string what);
@@ -692,6 +718,7 @@ module sae_tb;
       first_closed[port] = 0;
       open_count[port] = 0;
       in_second[port] = 0;
+      beat_seen[port] = 0;
       stall_left[port] = 0;
       predicted_requests[port] = 0;
       observed_requests[port] = 0;

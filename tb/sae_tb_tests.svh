@@ -40,6 +40,18 @@
     host_beat(4'hF, beat_data(keys, addends));
   endtask
 
+  task automatic partial_tile_beat(int tile, int lines, bit [31:0] line_base);
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    bit [3:0] keep;
+    for (int lane = 0; lane < 4; lane++) begin
+      keys[lane] = tile_key(tile, line_base + random_below(lines), 4'(random_below(16)));
+      addends[lane] = random_word();
+    end
+    keep = 4'(1 + random_below(14));
+    host_beat(keep, beat_data(keys, addends));
+  endtask
+
   task automatic sparse_beat(int lines, bit [31:0] line_base);
     bit [255:0] data;
     data = random_data();
@@ -325,6 +337,30 @@
     for (int beat = 0; beat < 150; beat++) dense_beat(64, 32'h900);
     wait_flush(reads);
 
+    // Markers behind finished work in each tile. First a marker closes a
+    // partial batch while a full one still merges, so the flush must wait for
+    // both. Then two full batches keep the fill buffer closed, and eight words
+    // wait ahead of the marker in the fill writer's 16-entry queue. The batch of
+    // 15 words moves that queue by 15 places, so that over the two rounds every
+    // entry holds a waiting word.
+    for (int tile = 0; tile < PORTS; tile++) begin
+      for (int beat = 0; beat < 74; beat++) tile_beat(tile, 16, 32'hB00);
+      partial_tile_beat(tile, 16, 32'hB00);
+      flush_and_wait();
+
+      for (int round = 0; round < 2; round++) begin
+        for (int beat = 0; beat < 136; beat++) tile_beat(tile, 16, 32'hB40);
+        partial_tile_beat(tile, 16, 32'hB40);
+        flush_and_wait();
+
+        if (round == 0) begin
+          for (int beat = 0; beat < 14; beat++) tile_beat(tile, 16, 32'hB80);
+          partial_tile_beat(tile, 16, 32'hB80);
+          flush_and_wait();
+        end
+      end
+    end
+
     // Partial blocks in every tile, then a hot key just short of a batch
     for (int i = 0; i < 40; i++) sparse_beat(8, 32'hA00);
     flush_and_wait();
@@ -437,6 +473,17 @@
       end
       if (segment % 2 == 1) flush_and_wait();
     end
+
+    // A full batch of nearly one line per record fills each port's input
+    // queue, and a batch of three words closes behind it. Its last pass then
+    // starts with no free place in the queue, and its reads get places one at
+    // a time as the credits come back.
+    set_credits(200, 300, 0, 1);
+    for (int tile = 0; tile < PORTS; tile++)
+      for (int beat = 0; beat < 64; beat++) tile_beat(tile, 4096, 32'h10000);
+    for (int tile = 0; tile < PORTS; tile++)
+      for (int beat = 0; beat < 3; beat++) tile_beat(tile, 4096, 32'h10000);
+    flush_and_wait();
   endtask
 
   // Registers
@@ -583,6 +630,7 @@
       "workload": begin
         $display("FIGURE batch_cycles %0d", longest_batch);
         $display("FIGURE records_per_kcycle %0d", records_per_kcycle());
+        check_batch_time();
       end
       "uniform": begin
         $display("FIGURE uniform_records_per_kcycle %0d", records_per_kcycle());
@@ -591,9 +639,15 @@
       end
       "stream_order": begin
         $display("FIGURE stream_order_batch_cycles %0d", longest_batch);
-        if (longest_batch > 600)
-          fail($sformatf("a batch with one stream below the other took %0d cycles, above 600", longest_batch));
+        check_batch_time();
       end
       default: ;
     endcase
   endtask
+
+  // Every batch of 256 records must be done within 480 cycles. The figure
+  // also holds the front end, so it can only overstate the batch.
+  function automatic void check_batch_time();
+    if (longest_batch > BATCH_CYCLES)
+      fail($sformatf("a full batch took %0d cycles, above %0d", longest_batch, BATCH_CYCLES));
+  endfunction
