@@ -190,7 +190,9 @@ module sae_apb_regs (
         case (access_addr)
             AddrSelect: begin
                 access_rdata = {27'd0, select};
-                access_error = access_write & (~select_value_ok | ~status_idle);
+                // status_idle is one cycle old, so a beat that reached the west register in
+                // this cycle would still be steered by the old select: refuse on it too
+                access_error = access_write & (~select_value_ok | ~status_idle | feeder_busy);
             end
             AddrFlush: begin
                 access_rdata = {31'd0, flush_pending};
