@@ -22,3 +22,22 @@ the STATUS idle flag while a beat is in the feeder. Two cannot be caught at
 the ports: a clock-gate enable of an SRAM stuck at 1 changes power only, and
 bit 6 of the output run length is never set, because no written run reaches
 64 words.
+
+The bench then gained checks on held request outputs, the APB acknowledge
+latency, the batch time of every full batch, and flushes that land behind a
+merging batch and a full fill queue in every tile:
+
+=========================  ============  ===========
+Draw (needed)              First run     After
+=========================  ============  ===========
+Top, all modules (26)      20 of 30      25 of 30
+Top, control logic (14)    17 of 20      17 of 20
+Tile, all modules (26)     25 of 30 + 1  27 of 30 + 1
+Tile, control logic (14)   13 of 20      16 of 20
+=========================  ============  ===========
+
+(+1 is a mutant that the tool proved equivalent.) One top survivor, STATUS
+idle ignoring the feeder's west register, led to a design fault: STATUS idle
+is registered, so a record accepted one cycle before a SELECT write was
+steered with the old select while the write succeeded. The SELECT write is
+now refused while a beat is in that register as well.

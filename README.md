@@ -36,7 +36,7 @@ otherwise. Runs are described in `runs/`.
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | passed at both levels | first mutant run | met |
-| Mutants | 26 of 30 and 14 of 20 | top 20 of 30 and 17 of 20; tile 26 of 30 and 13 of 20 | first mutant run | open |
+| Mutants | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | second mutant run | open at the top |
 | Row channels | at most 12 um | 10.80, 12.96, 10.80 um | top placement | open |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
 
