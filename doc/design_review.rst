@@ -94,8 +94,9 @@ testbench ``tb/sae_tb.sv``.
        about 3,700.
      - Medium
      - 16 credits after reset, and a stated contract that each credit
-       returns within a 32-cycle round trip (the point of return is
-       corrected by R12).
+       returns within 28 cycles at the port, which with the block's own four
+       cycles makes the 32-cycle loop that 16 credits cover (the point of
+       return is corrected by R12).
      - ``+test=workload`` at the worst-case credit latency, ``+test=credits``
        with slow credits
    * - R8. The room threshold undercounts the beats in flight
