@@ -189,6 +189,13 @@ module sae_tb;
   int unsigned last_accept_cycle;
   int unsigned records_at_last_accept;
 
+  // Beats accepted while a SELECT write is open are kept out of the
+  // scoreboard until the write has ended, because only its result tells
+  // which select steered them.
+  bit select_open;
+  bit [3:0] deferred_keep [$];
+  bit [255:0] deferred_data [$];
+
   // Controller model
   int unsigned slot_ready [PORTS][$];
   int credit_latency_min;
@@ -430,7 +437,14 @@ module sae_tb;
     end
     if (reset_edges == RESET_SETTLE) scoreboard_reset();
 
-    if (host_valid && host_ready) accept_beat(host_keep, host_data);
+    if (host_valid && host_ready) begin
+      if (select_open) begin
+        deferred_keep.push_back(host_keep);
+        deferred_data.push_back(host_data);
+      end else begin
+        accept_beat(host_keep, host_data);
+      end
+    end
 
     // Request beats during rst_n are not judged, because a reset may cut a
     // request and a random start state shows anything before reset acts.
@@ -713,6 +727,7 @@ module sae_tb;
     expect_stalls = -1;
     background_run = 0;
     background_active = 0;
+    select_open = 0;
     apb_done_time = 0;
     for (int port = 0; port < PORTS; port++) begin
       first_closed[port] = 0;

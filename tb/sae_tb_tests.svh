@@ -561,6 +561,83 @@
     apb_expect(REQUESTS_ADDRESS, '1, requests_snapshot, "REQUESTS from the old snapshot");
     apb_expect(BATCHES_ADDRESS, '1, batches_snapshot, "BATCHES from the old snapshot");
     apb_expect(STALLS_ADDRESS, '1, stalls, "STALLS from the old snapshot");
+
+    select_race();
+  endtask
+
+  // SELECT write against one host record
+  // The beat is offered 0 to 27 clk cycles after a falling edge of pclk, and the
+  // write starts its setup phase on the next one, so the beat steps across the
+  // core strobe of the write one cycle at a time. Whatever the write returned,
+  // the request must leave the port that the select left in force gives.
+  task automatic select_race();
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+    bit [31:0] rdata;
+    bit error;
+    bit completed;
+    int new_select;
+    string outcome;
+    int port;
+    int sent;
+    int unsigned requests_before [PORTS];
+    int refused;
+    int performed;
+
+    refused = 0;
+    performed = 0;
+    for (int offset = 0; offset < 28; offset++) begin
+      new_select = select_value == 11 ? 4 : 11;
+
+      // The tile under SELECT 4 (key[6:4]) always differs from the one under SELECT 11 (key[13:11])
+      keys = '{default: 0};
+      addends = '{default: 0};
+      keys[0] = {16'h2000 + 16'(offset), 2'b00, 3'(offset + 3), 4'b0000, 3'(offset), 4'(offset)};
+      addends[0] = random_word();
+
+      // Race
+      select_open = 1;
+      @(negedge pclk);
+      fork
+        apb_transfer(1, SELECT_ADDRESS, 32'(new_select), rdata, error, completed);
+        begin
+          repeat (offset) @(posedge clk);
+          host_beat(4'b0001, beat_data(keys, addends));
+          host_idle(0);
+        end
+      join
+      select_open = 0;
+
+      // Scoreboard under the select in force
+      if (!completed) fail($sformatf("SELECT %0d at offset %0d: dropped", new_select, offset));
+      if (completed && !error) begin
+        select_value = new_select;
+        outcome = "OKAY";
+        performed++;
+      end else begin
+        outcome = "with pslverr";
+        refused++;
+      end
+      apb_expect(SELECT_ADDRESS, 32'h1F, 32'(select_value), $sformatf("SELECT after the race at offset %0d", offset));
+      while (deferred_keep.size() != 0) accept_beat(deferred_keep.pop_front(), deferred_data.pop_front());
+
+      // Port check
+      port = tile_of(keys[0]);
+      requests_before = observed_requests;
+      flush_and_wait();
+      wait_idle();
+      for (int p = 0; p < PORTS; p++) begin
+        sent = int'(observed_requests[p] - requests_before[p]);
+        if (sent != (p == port ? 1 : 0))
+          fail($sformatf("SELECT %0d at offset %0d ended %s, so key %08h belongs to port %0d, but port %0d sent %0d requests",
+                         new_select, offset, outcome, keys[0], port, p, sent));
+      end
+    end
+
+    // Both outcomes, or the sweep missed the strobe
+    if (refused == 0 || performed == 0)
+      fail($sformatf("SELECT race: %0d writes refused and %0d performed, the sweep must see both", refused, performed));
+    $display("SELECT race: %0d writes refused, %0d performed", refused, performed);
   endtask
 
   // Mixed traffic with random selects, credits and flush points
