@@ -142,6 +142,17 @@ def directed():
         case.lines.append("flush")
     case.set_select(4)
 
+    case.comment("eight full lines twice in one tile, one batch of two equal halves")
+    # Every tile is empty after the select write, so these 256 records make exactly
+    # one batch, and both 32-word runs of its last pass hold the same 128 keys.
+    # The merger must give back the burst-queue places of the 32 words that fold
+    # away, or it hangs.
+    keys = [case.tile_key(2, 0x3300 + line, word) for line in range(8) for word in range(16)]
+    for _ in range(2):
+        case.random.shuffle(keys)
+        for index in range(0, 128, 4):
+            case.beat([(key, case.addend()) for key in keys[index:index + 4]])
+
     case.write("directed")
 
 
