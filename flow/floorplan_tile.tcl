@@ -32,11 +32,25 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Pins
-# The beat arrives from the feeder in the west and requests leave to the east,
-# so the north edge carries the beat on its west half and the request port on its east half.
-set beat [port_names {in_keep in_data flush in_room}]
-set request [port_names {req_credit req_valid req_last req_addr req_mask req_data evt_* idle flush_done}]
-set north [concat $beat $request]
+# The beat and the request port share the north edge bit by bit, spread evenly over
+# its whole width. The tile is placed both R0 and MY, and with one bus on each half
+# the mirrored copy would send its requests east over its own beat pins.
+set beat [port_names {in_keep in_data flush in_room evt_* idle flush_done}]
+set request [port_names {req_credit req_valid req_last req_addr req_mask req_data}]
+set north {}
+set taken_beat 0
+set taken_request 0
+while {$taken_beat + $taken_request < [llength $beat] + [llength $request]} {
+  set beat_front [expr {($taken_beat + 0.5) / [llength $beat]}]
+  set request_front [expr {($taken_request + 0.5) / [llength $request]}]
+  if {$taken_request == [llength $request] || ($taken_beat < [llength $beat] && $beat_front <= $request_front)} {
+    lappend north [lindex $beat $taken_beat]
+    incr taken_beat
+  } else {
+    lappend north [lindex $request $taken_request]
+    incr taken_request
+  }
+}
 place_edge $north M5 north 1.0 [expr {$width - 1.0}]
 
 # Memory ports face the SRAM strip. Bit b of every port sits together,
