@@ -51,12 +51,12 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Rows of tiles, stacked with channels of at most row_channel_max and centred
-set channel [expr {min($row_channel_max, ($core_height - 4 * $tile_height) / 3)}]
+set channel [expr {2.16 * floor(min($row_channel_max, ($core_height - 4 * $tile_height) / 3) / 2.16)}]
 if {$channel < 2 * $macro_halo} {
   error "four rows of tiles do not fit in a core $core_height um tall"
 }
 set stack [expr {4 * $tile_height + 3 * $channel}]
-set stack_bottom [expr {$core_margin + ($core_height - $stack) / 2}]
+set stack_bottom [expr {2.16 * round(($core_margin + ($core_height - $stack) / 2) / 2.16)}]
 
 # Columns across a row, west to east
 set free [expr {$core_width - 2 * $tile_width - 3 * $sram_width - 2 * $sram_gap}]
