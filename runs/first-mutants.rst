@@ -41,3 +41,9 @@ idle ignoring the feeder's west register, led to a design fault: STATUS idle
 is registered, so a record accepted one cycle before a SELECT write was
 steered with the old select while the write succeeded. The SELECT write is
 now refused while a beat is in that register as well.
+
+With the SELECT probe in the bench the top caught 26 of 30 over all
+modules. The four survivors are two equivalent mutants (a sorter swap term
+that is never used, an SRAM write pin while its clock is off), one that
+changes power only (an SRAM clock-gate enable stuck at 1), and one that needs
+a word order that sorted words never have.

@@ -13,6 +13,8 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 2      sae       placement           1fde659      -223.6  -5,441     n/a       n/a       n/a    192,418       `top-first-placement`_
 3      sae       placement           6e0f0e0      +75.6   0          n/a       3,951     n/a    193,839       `top-first-placement`_
 4      sae_tile  detailed route      6e0f0e0      -43.3   -179.5     +9.7      0         12,100 n/a           `tile-first-route`_
+5      sae_tile  placement           789e42f      +20.7   0          n/a       0         n/a    n/a           `top-pin-order`_
+6      sae       placement           789e42f      +14.2   0          n/a       704       n/a    n/a           `top-pin-order`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -22,4 +24,5 @@ the figure.
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
 .. include:: tile-first-route.rst
+.. include:: top-pin-order.rst
 .. include:: first-mutants.rst

@@ -19,15 +19,17 @@ sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit 6e0f0e0 (RTL as of d0fb146) unless a row says
-otherwise. Runs are described in `runs/`.
+Placement figures come from commit 789e42f, the clock-tree and route
+figures of the tile from commit 6e0f0e0 (same RTL), and the bench and mutant
+figures from the landing run of the commit that carries this README. The
+runs are described in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, tile | met | +29.2 ps placed (ideal clocks); -43.3 ps at global route after repair | tile placement; tile global route | open |
-| Setup at SS with 5% OCV, top | met | +75.6 ps placed (ideal clocks) | top placement | open |
-| Hold at SS and FF, tile | met | +17.3 ps (SS), +9.7 ps (FF) at global route | tile global route | open, not extracted |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 263 to 354 ps at SS (budget about 200 ps); flat not measured | tile clock tree | open |
+| Setup at SS with 5% OCV, tile | met | +20.7 ps placed (ideal clocks); -43.3 ps at global route after repair (6e0f0e0) | runs 5 and 4 | open |
+| Setup at SS with 5% OCV, top | met | +14.2 ps placed (ideal clocks); trial global route 704 overflows | run 6 | open |
+| Hold at SS and FF, tile | met | +17.3 ps (SS), +9.7 ps (FF) at global route | run 4 | open, not extracted |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 263 to 354 ps at SS (budget about 200 ps); flat not measured | run 4 | open |
 | SLVT share | at most 32% | 2.5% tile, 2.3% top (placed) | placement | met at placement |
 | Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | placement | met at placement |
 | Idle power | at most 15% of full load | not measured | | open |
@@ -36,8 +38,8 @@ otherwise. Runs are described in `runs/`.
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | passed at both levels | first mutant run | met |
-| Mutants | 26 of 30 and 14 of 20 | top 25 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | second mutant run | open at the top |
-| Row channels | at most 12 um | 10.80, 12.96, 10.80 um | top placement | open |
+| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run | met |
+| Row channels | at most 12 um | 10.80 um each at the floorplan (b1b82df); the last placed top had 10.80, 12.96, 10.80 um | floorplan check | open until a placed top is checked |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
 
 Open items stand in `signoff/pending` with their figures.
