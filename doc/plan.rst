@@ -578,6 +578,12 @@ request port. Over an inner SRAM column the third SRAM's bus joins them:
      - 1,085
      - 55%
 
+These counts hold only if the tile's north-edge pin order reads the same in
+both orientations. With the beat pins on one half of the edge and the request
+pins on the other, a mirrored tile's own request bus crosses its beat pins,
+and about 845 wires cross the worst cut. The beat and request pins are
+therefore interleaved along the whole north edge.
+
 The rest of M6 over the inner columns must also pass the power vias from M8
 and M9 down to the SRAMs' M4 supply straps. We check this cut in the
 congestion map of the top's first global route. With the third SRAM on the
