@@ -17,7 +17,16 @@ SDC_sae ?= constraints/sae_func.sdc
 
 TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
+
+# The top reads the tile's views from its final database. TILE_VIEWS_FROM=place gives
+# views of the placed tile instead, for trying the top's own stages before the tile is
+# routed; such a top is not the one that is signed off.
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),place)
 VIEWS := $(TILE)/abstract
+else
+VIEWS := $(TILE)/final_views
+endif
 
 .PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
 	synth-top floorplan-top pdn-top place-top cts-tile route-tile final-tile cts-top route-top final-top \
@@ -46,7 +55,7 @@ synth-tile: $(TILE)/synth.v
 floorplan-tile: $(TILE)/floorplan.odb
 pdn-tile: $(TILE)/pdn.odb
 place-tile: $(TILE)/place.odb $(TILE)/place.png
-abstract-tile: $(VIEWS)/sae_tile.lef
+abstract-tile: $(TILE)/abstract/sae_tile.lef
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -82,7 +91,7 @@ $(LIB_DIR)/%.lib:
 
 # $(1) level, $(2) input checkpoint, $(3) script, $(4) corners, $(5) SDC, $(6) log name, $(7) more settings
 define openroad
-	env $(7) BUILD=$(BUILD) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
+	env $(7) BUILD=$(BUILD) TILE_VIEWS_DIR=$(VIEWS) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
 	  LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) CORNERS="$(4)" FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	  /usr/bin/time -v -o $(BUILD)/$(1)/$(6).time openroad -no_init -exit $(3) > $(BUILD)/$(1)/$(6).log 2>&1 \
@@ -90,7 +99,7 @@ define openroad
 endef
 
 define yosys
-	env BUILD=$(BUILD) LEVEL=$(1) OUT=$(BUILD)/$(1) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow LIB_DIR=$(LIB_DIR) \
+	env BUILD=$(BUILD) TILE_VIEWS_DIR=$(VIEWS) LEVEL=$(1) OUT=$(BUILD)/$(1) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow LIB_DIR=$(LIB_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) RTL_FILES="$(RTL_FILES)" \
 	  /usr/bin/time -v -o $(BUILD)/$(1)/synth.time yosys -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
@@ -122,8 +131,8 @@ $(TILE)/place.odb $(TILE)/place.png &: $(TILE)/place.sig
 
 # Views for the top, one corner per session
 $(TILE)/abstract.sig: flow/open.tcl flow/abstract.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/place.odb
-$(VIEWS)/sae_tile.lef $(VIEWS)/sae_tile_ss.lib $(VIEWS)/sae_tile_ff.lib &: $(TILE)/abstract.sig
-	@mkdir -p $(VIEWS)
+$(TILE)/abstract/sae_tile.lef $(TILE)/abstract/sae_tile_ss.lib $(TILE)/abstract/sae_tile_ff.lib &: $(TILE)/abstract.sig
+	@mkdir -p $(TILE)/abstract
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_ss,VIEWS=1)
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ff,$(SDC_sae_tile),abstract_ff,VIEWS=1)
 
@@ -162,5 +171,24 @@ $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,cts)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))
 
+# The final stage writes the tile's views, one corner per session
+$(TILE)/final_views/sae_tile.lef $(TILE)/final_views/sae_tile_ss.lib $(TILE)/final_views/sae_tile_ff.lib: $(TILE)/final.odb
+
 # The project's own checks beyond sign-off
 include scripts/checks.mk
+
+# The top's later stages time the tiles through their views
+$(TOP)/cts.sig $(TOP)/route.sig $(TOP)/final.sig: $(TILE_VIEWS)
+
+# Both levels to GDS, then sign-off of each and the project's own checks. The tile is
+# signed off first, because the top's run reads the tile's report.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	$(MAKE) final-tile THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/sae_tile.toml --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) final-top THREADS=$(THREADS) || exit 1; \
+	signoff run signoff/sae.toml --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks check-timing || status=1; \
+	exit $$status

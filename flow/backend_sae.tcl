@@ -31,7 +31,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # global route
 set signal_layers M2-M7
-set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.05 M7 0.05}
 
 # Detailed routing starts only above these slacks at global route (setup at SS, hold at
 # any corner)

@@ -40,5 +40,5 @@ set scan_tail_flops 8
 set tile_scan_report $::env(BUILD)/sae_tile/scan.txt
 
 # tile views
-set macro_lefs [list $::env(BUILD)/sae_tile/abstract/sae_tile.lef]
-set macro_libs [list $::env(BUILD)/sae_tile/abstract/sae_tile_%c.lib]
+set macro_lefs [list $::env(TILE_VIEWS_DIR)/sae_tile.lef]
+set macro_libs [list $::env(TILE_VIEWS_DIR)/sae_tile_%c.lib]

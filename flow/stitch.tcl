@@ -55,17 +55,44 @@ foreach {port count first} $scan_chains {
     error "no scan flops clocked by $port"
   }
 
-  # Serpentine order over bands of ten rows
-  set keyed {}
+  # Flops are grouped by the net on their clock pin, which before the tree is a clock
+  # gate's output or the domain's own net. A chain then crosses from one gated branch
+  # to another only at a group's end: a hop between two branches sees their difference
+  # in arrival, and a chain in plain location order crossed branches at almost every
+  # hop and needed a hold buffer on most of them. Groups follow a serpentine over
+  # bands of the die by their centre, and each group's flops a serpentine over bands
+  # of ten rows.
+  set groups {}
   foreach inst [dict get $domains $port] {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set group_band [expr {round(10.8 * $dbu)}]
+  set keyed_groups {}
+  dict for {name members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $members]}]
+    set cy [expr {$sum_y / [llength $members]}]
+    set row [expr {$cy / $group_band}]
+    lappend keyed_groups [list $row [expr {$row % 2 ? -$cx : $cx}] $name]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $keyed_groups]] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $group 2]] {
+      lassign [$inst getLocation] x y
+      set row [expr {$y / $band}]
+      set along [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $row $along $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $item 2]
+    }
   }
 
   # Chains that start with a tile's own chains take fewer of the top's flops, so that

@@ -21,7 +21,7 @@ done
 env LEVEL=sae_tile DB="$tile_db" OUT="$out" SPEF="$flow/sae_tile/final_ss.spef" \
   openroad -no_init -no_splash -threads 2 -exit scripts/clock_views.tcl > "$out/sae_tile_views.log" 2>&1 \
   || { tail -20 "$out/sae_tile_views.log"; echo "CLOCK FAIL: tile views"; exit 1; }
-env LEVEL=sae DB="$top_db" OUT="$out" SPEF="$flow/sae/final_ss.spef" TILE_LIB="$flow/sae_tile/abstract/sae_tile_ss.lib" \
+env LEVEL=sae DB="$top_db" OUT="$out" SPEF="$flow/sae/final_ss.spef" TILE_LIB="$flow/sae_tile/final_views/sae_tile_ss.lib" \
   openroad -no_init -no_splash -threads 2 -exit scripts/clock_views.tcl > "$out/sae_views.log" 2>&1 \
   || { tail -20 "$out/sae_views.log"; echo "CLOCK FAIL: top views"; exit 1; }
 echo "tile: $tile_db, $(grep '^parasitics' "$out/sae_tile_views.log")"

@@ -25,12 +25,12 @@ echo "tile: $tile_db, $(grep '^parasitics' "$out/sae_tile_views.log")"
 
 top_scope=()
 if [ -f "$top_db" ]; then
-  env LEVEL=sae DB="$top_db" OUT="$out" SPEF="$flow/sae/final_ss.spef" TILE_LIB="$flow/sae_tile/abstract/sae_tile_ss.lib" \
+  env LEVEL=sae DB="$top_db" OUT="$out" SPEF="$flow/sae/final_ss.spef" TILE_LIB="$flow/sae_tile/final_views/sae_tile_ss.lib" \
     openroad -no_init -no_splash -threads "${THREADS:-2}" -exit scripts/clock_views.tcl > "$out/sae_views.log" 2>&1 \
     || { tail -20 "$out/sae_views.log"; echo "POWER FAIL: top netlist"; exit 1; }
   echo "top:  $top_db, $(grep '^parasitics' "$out/sae_views.log")"
   top_sources=("$out/sae.v")
-  top_scope=(TOP_SCOPE=sae_tb/dut TILE_LIB="$flow/sae_tile/abstract/sae_tile_ss.lib")
+  top_scope=(TOP_SCOPE=sae_tb/dut TILE_LIB="$flow/sae_tile/final_views/sae_tile_ss.lib")
 else
   # Without a top database the top runs as RTL around the tile netlists, and its own cells go uncounted
   echo "top:  no database, so the top is simulated as RTL and its own cells are not counted"

@@ -23,9 +23,9 @@ model = ["tb/fakeram7_64x256.sv"]
 # typical one, and the SDC derates the tile by 10% like any typical-only view.
 [[macro]]
 name = "sae_tile"
-lef = "build/flow/sae_tile/abstract/sae_tile.lef"
+lef = "build/flow/sae_tile/final_views/sae_tile.lef"
 gds = "build/flow/sae_tile/final.gds"
-lib = { slow = "build/flow/sae_tile/abstract/sae_tile_ss.lib", typical = "build/flow/sae_tile/abstract/sae_tile_ss.lib", fast = "build/flow/sae_tile/abstract/sae_tile_ff.lib" }
+lib = { slow = "build/flow/sae_tile/final_views/sae_tile_ss.lib", typical = "build/flow/sae_tile/final_views/sae_tile_ss.lib", fast = "build/flow/sae_tile/final_views/sae_tile_ff.lib" }
 report = "build/signoff/sae_tile/report.json"
 
 [[inserted]]

@@ -1,0 +1,174 @@
+# Flat setup and hold of the top and its tiles, one corner and one mode
+# Usage: VIEWS=... REPORTS=... CORNER=ss|ff MODE=func|shift SDC=... LIB_DIR=... FLOW_HOME=...
+#        sta -no_init -exit scripts/timing_flat.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set views $::env(VIEWS)
+set reports $::env(REPORTS)
+set session ${corner}_$mode
+set unannotated_limit 0
+set unconstrained_limit 0
+
+proc refuse {reason} {
+  puts "TIMING FAIL: $reason"
+  exit 1
+}
+
+# Libraries of the corner
+set libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_[string toupper $corner]_nldm_*.lib]
+set sram_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+if {[llength $libs] != 10 || ![file exists $sram_lib]} {
+  refuse "expected 10 $corner libraries in $::env(LIB_DIR) and $sram_lib, found [llength $libs]"
+}
+suppress_msg 1212
+foreach lib $libs {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+
+# Both netlists, so every tile copy is timed through its own cells
+foreach level {sae_tile sae} {
+  foreach file [list $views/$level.v $views/${level}_$corner.spef] {
+    if {![file exists $file]} {
+      refuse "no $file"
+    }
+  }
+}
+read_verilog $views/sae_tile.v
+read_verilog $views/sae.v
+if {[catch {link_design -no_black_boxes sae} message]} {
+  refuse "link: $message"
+}
+set tiles [get_cells -quiet -filter "ref_name == sae_tile" *]
+if {[llength $tiles] != 8} {
+  refuse "[llength $tiles] tile copies linked, not 8"
+}
+set unlinked 0
+foreach instance [sta::network_leaf_instances] {
+  if {[$instance liberty_cell] eq "NULL"} {
+    incr unlinked
+    if {$unlinked <= 5} {
+      puts "no Liberty cell: [get_full_name $instance] ([get_name [$instance cell]])"
+    }
+  }
+}
+puts "leaf instances [sta::network_leaf_instance_count], without Liberty cell $unlinked"
+if {$unlinked} {
+  refuse "$unlinked instances without a Liberty cell"
+}
+
+# Parasitics, the top's and one copy of the tile's for each instance
+proc read_parasitics {file {path ""}} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+  if {$path eq ""} {
+    set read [read_spef $file]
+  } else {
+    set read [read_spef -path $path $file]
+  }
+  sta::set_path_divider /
+  if {!$read} {
+    refuse "read_spef $file $path"
+  }
+}
+read_parasitics $views/sae_$corner.spef
+foreach tile $tiles {
+  read_parasitics $views/sae_tile_$corner.spef [get_full_name $tile]
+}
+
+# A driver without a load (an unused input, a clock tree's dummy load) has nothing to annotate
+report_parasitic_annotation -report_unannotated > $reports/${session}_annotation.txt
+set floating 0
+set unannotated {}
+foreach line [split [read [open $reports/${session}_annotation.txt]] "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || [llength [get_pins -quiet -leaf -of_objects $net -filter "direction == input"]] == 0} {
+    incr floating
+  } else {
+    lappend unannotated $name
+  }
+}
+puts "drivers without parasitics [llength $unannotated], with no load $floating, at most $unannotated_limit"
+foreach name [lrange $unannotated 0 4] {
+  puts "  no parasitics: $name"
+}
+if {[llength $unannotated] > $unannotated_limit} {
+  refuse "[llength $unannotated] drivers without parasitics"
+}
+
+# Constraints as sign-off reads them: the mode held, clocks propagated, budgets from the mean arrival
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE [dict get {ss slow ff fast} $corner]] {
+  set ::$name $value
+  set ::env($name) $value
+}
+if {![file exists $::env(SDC)]} {
+  refuse "no $::env(SDC)"
+}
+if {[catch {source $::env(SDC)} message]} {
+  refuse "$::env(SDC): $message"
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# The SDC's port loads reach the timer only when the top's SPEF is read after them
+read_parasitics $views/sae_$corner.spef
+
+foreach {name pin} [array get ::clock_arrival::chosen] {
+  puts "budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+
+# Endpoints without a check and registers without a clock
+check_setup -verbose -unconstrained_endpoints > $reports/${session}_unconstrained.txt
+check_setup -verbose -no_clock > $reports/${session}_no_clock.txt
+set unconstrained [regexp -all -line {^  } [read [open $reports/${session}_unconstrained.txt]]]
+set unclocked [regexp -all -line {^  } [read [open $reports/${session}_no_clock.txt]]]
+puts "unconstrained endpoints $unconstrained, at most $unconstrained_limit"
+puts "register clock pins without a clock $unclocked"
+if {$unconstrained > $unconstrained_limit} {
+  refuse "$unconstrained unconstrained endpoints"
+}
+if {$unclocked} {
+  refuse "$unclocked register clock pins without a clock"
+}
+
+# Slack
+proc ps {seconds} {
+  if {abs($seconds) > 1e-3} {
+    return "none"
+  }
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+set negative 0
+foreach {check side} {setup max hold min} {
+  set wns [sta::worst_slack_cmd $side]
+  set tns [sta::total_negative_slack_cmd $side]
+  puts "$corner $mode $check wns [ps $wns] tns [ps $tns]"
+  if {$wns < 0} {
+    incr negative
+  }
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $reports/${session}_$check.rpt
+  report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+    -format end > $reports/${session}_${check}_violators.txt
+}
+
+if {$negative} {
+  puts "TIMING FAIL: negative slack"
+  exit 1
+}
+puts "session $session clean"
