@@ -23,6 +23,9 @@ env LEVEL=sae_tile DB="$tile_db" OUT="$out" SPEF="$flow/sae_tile/final_ss.spef" 
   || { tail -20 "$out/sae_tile_views.log"; echo "POWER FAIL: tile netlist"; exit 1; }
 echo "tile: $tile_db, $(grep '^parasitics' "$out/sae_tile_views.log")"
 
+# Before the tree every clock pin sees a slew of several ns, far beyond the power tables
+grep -q ' clkbuf_' "$out/sae_tile.v" || { echo "POWER FAIL: the tile database has no clock tree"; exit 1; }
+
 top_scope=()
 if [ -f "$top_db" ]; then
   env LEVEL=sae DB="$top_db" OUT="$out" SPEF="$flow/sae/final_ss.spef" TILE_LIB="$flow/sae_tile/final_views/sae_tile_ss.lib" \
