@@ -17,9 +17,9 @@ latest_db = $(firstword $(foreach stage,final route cts place pdn floorplan,$(wi
 	check-clock check-clock-negative \
 	check-power check-power-negative
 
-checks: check-xsim check-gating check-scanshift check-floorplan-figures check-clock check-power
+checks: check-xsim check-gating check-scanshift check-floorplan-figures check-clock check-power check-timing
 checks-negative: check-xsim-negative check-gating-negative check-scanshift-negative \
-	check-floorplan-figures-negative check-clock-negative check-power-negative
+	check-floorplan-figures-negative check-clock-negative check-power-negative check-timing-negative
 
 # Four-state reset check
 check-xsim:
@@ -112,3 +112,29 @@ check-power-negative:
 	  $(CHECKS)/power_negative/run
 	awk '$$1 == "idle" && $$3 == "mW" && $$4 + 0 > 15 {found = 1} END {exit !found}' $(CHECKS)/power_negative/run/summary.txt
 	@echo "POWER NEGATIVE PASS: the idle share of the ungated tile was over its limit"
+
+# Flat setup and hold of the top and its eight tiles, final databases and extracted SPEF only
+.PHONY: check-timing check-timing-negative
+TIMING_TILE_DB ?= $(CHECKS_FLOW)/sae_tile/final.odb
+TIMING_TOP_DB ?= $(CHECKS_FLOW)/sae/final.odb
+
+check-timing:
+	@rm -rf $(CHECKS)/timing
+	scripts/timing.sh $(TIMING_TILE_DB) $(TIMING_TOP_DB) $(CHECKS)/timing
+
+# Forty buffers inside a tile, on a path between two of its flops, which no view of the tile shows.
+# The changed tile has no extraction, so its wires are estimated. Every copy must miss setup.
+check-timing-negative:
+	@rm -rf $(CHECKS)/timing_negative
+	@mkdir -p $(CHECKS)/timing_negative
+	test -f $(TIMING_TILE_DB) || { echo "TIMING NEGATIVE FAIL: no tile database $(TIMING_TILE_DB)"; exit 1; }
+	IN_DB=$(TIMING_TILE_DB) OUT_DB=$(CHECKS)/timing_negative/sae_tile.odb \
+	  $(CHECKS_OPENROAD) scripts/timing_negative.tcl > $(CHECKS)/timing_negative/buffers.log 2>&1
+	! TIMING_ALLOW_ESTIMATE=1 TIMING_SESSIONS=ss:func scripts/timing.sh $(CHECKS)/timing_negative/sae_tile.odb \
+	  $(TIMING_TOP_DB) $(CHECKS)/timing_negative/run
+	grep -x "TIMING FAIL: negative slack" $(CHECKS)/timing_negative/run/ss_func.log
+	victim=$$(sed -n 's/^victim \([^ ]*\), .*/\1/p' $(CHECKS)/timing_negative/buffers.log | tr -d '\\'); \
+	tr -d '\\' < $(CHECKS)/timing_negative/run/reports/ss_func_setup_violators.txt | \
+	  awk -v victim="u_tile/$$victim" 'index($$1, victim) && $$5 + 0 < -500 && !seen[$$1]++ {print; n++} \
+	    END {print n + 0 " of 8 copies of " victim " miss setup by more than 500 ps"; exit n != 8}'
+	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy"
