@@ -18,12 +18,15 @@ SDC_sae ?= constraints/sae_func.sdc
 TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
 
-# The top reads the tile's views from its final database. TILE_VIEWS_FROM=place gives
-# views of the placed tile instead, for trying the top's own stages before the tile is
-# routed; such a top is not the one that is signed off.
+# The top reads the tile's views from its final database. TILE_VIEWS_FROM=cts gives
+# views of the tile after its clock tree, so that the top can go ahead while the tile is
+# routed, and place gives those of the placed tile, whose clock pin still drives every
+# sink unbuffered and so serves the top's placement only.
 TILE_VIEWS_FROM ?= final
 ifeq ($(TILE_VIEWS_FROM),place)
 VIEWS := $(TILE)/abstract
+else ifeq ($(TILE_VIEWS_FROM),cts)
+VIEWS := $(TILE)/abstract_cts
 else
 VIEWS := $(TILE)/final_views
 endif
@@ -135,6 +138,12 @@ $(TILE)/abstract/sae_tile.lef $(TILE)/abstract/sae_tile_ss.lib $(TILE)/abstract/
 	@mkdir -p $(TILE)/abstract
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_ss,VIEWS=1)
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ff,$(SDC_sae_tile),abstract_ff,VIEWS=1)
+
+$(TILE)/abstract_cts.sig: flow/open.tcl flow/abstract.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/cts.odb
+$(TILE)/abstract_cts/sae_tile.lef $(TILE)/abstract_cts/sae_tile_ss.lib $(TILE)/abstract_cts/sae_tile_ff.lib &: $(TILE)/abstract_cts.sig
+	@mkdir -p $(TILE)/abstract_cts
+	$(call openroad,sae_tile,$(TILE)/cts.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_cts_ss,VIEWS=1 VIEWS_OUT=$(TILE)/abstract_cts CLOCK_TREE=1)
+	$(call openroad,sae_tile,$(TILE)/cts.odb,flow/abstract.tcl,ff,$(SDC_sae_tile),abstract_cts_ff,VIEWS=1 VIEWS_OUT=$(TILE)/abstract_cts CLOCK_TREE=1)
 
 # Top
 TILE_VIEWS := $(VIEWS)/sae_tile.lef $(VIEWS)/sae_tile_ss.lib $(VIEWS)/sae_tile_ff.lib

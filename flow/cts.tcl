@@ -64,26 +64,15 @@ proc mean_pin_arrival {pins corner} {
   return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Top: own registers on a branch of their own
-# The tiles keep the clock port's net, and every other sink moves behind one buffer,
-# which the tree builder then treats as a single sink of the root tree.
+# Tile clock pins
+# An own-register branch buffer ahead of the tree makes the builder skip the whole net
+# (CTS-0105), so the tree is built over every sink and the top's registers are delayed
+# after it, at the roots of their branches.
 set tile_pins {}
-if {[llength $tile_masters]} {
-  set clock_net [get_nets -of_objects [get_ports clk]]
-  set loads [get_pins -of_objects $clock_net -filter "direction == input"]
-  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
-    set clock_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $tile_masters} {
+    lappend tile_pins [sta::find_pin [[$inst findITerm clk] getName]]
   }
-  set own {}
-  foreach pin [get_pins -of_objects $clock_net -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $tile_masters} {
-      lappend tile_pins $pin
-    } else {
-      lappend own $pin
-    }
-  }
-  insert_buffer -buffer_cell $clock_root_buffer -net [get_full_name $clock_net] -load_pins $own \
-    -buffer_name clk_own_branch -net_name clk_own
 }
 
 # SRAM clock pins off the tree
@@ -296,10 +285,35 @@ if {![llength $tile_masters]} {
 }
 
 # Top's own registers to the tiles' arrival
-# Buffers go in one at a time after the branch buffer until the registers trail the
-# tile clock pins by the tile's own latency at SS. The macro tree to the tiles is left alone.
-if {[llength $tile_masters]} {
-  set branch clk_own_branch
+# The builder balances the tile clock pins with the registers. The registers must trail
+# the pins by the tile's own latency, so every branch root that is not a tile pin (the
+# register tree's net and each clock gate's clock pin) gets one more delay buffer a step,
+# until the mean register arrival at SS is there.
+if {[llength $tile_pins]} {
+  set branches {}
+  set regs [$block findNet clk_regs]
+  if {$regs ne "NULL"} {
+    set loads {}
+    foreach iterm [$regs getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getName]
+      }
+    }
+    lappend branches clk_regs $loads
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+      continue
+    }
+    set origin [clock_origin [[$inst findITerm CLK] getNet]]
+    if {[lindex $origin 0] ne "clk"} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lappend branches [[$iterm getNet] getName] [list [$iterm getName]]
+  }
+
   set step 0
   while {$step < 24} {
     set registers [mean_register_arrival ss]
@@ -308,16 +322,28 @@ if {[llength $tile_masters]} {
     if {$lag >= $tile_clock_latency_ps - 10} {
       break
     }
-    set net [get_nets -of_objects [get_pins $branch/Y]]
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    insert_buffer -buffer_cell $delay_buffer -net [get_full_name $net] -load_pins $loads \
-      -buffer_name clk_own_delay_$step -net_name clk_own_delay
-    set branch clk_own_delay_$step
+    set next {}
+    set index 0
+    foreach {net loads} $branches {
+      set pins [lmap name $loads {sta::find_pin $name}]
+      insert_buffer -buffer_cell $delay_buffer -net $net -load_pins $pins \
+        -buffer_name clk_own_delay_${step}_$index -net_name clk_own_delay_${step}_$index
+      # The command appends a number to the names that it is given, so the new net is
+      # found from a load
+      set moved [[$block findITerm [lindex $loads 0]] getNet]
+      if {[$moved getName] eq $net} {
+        error "no delay buffer was inserted on $net"
+      }
+      lappend next [$moved getName] $loads
+      incr index
+    }
+    set branches $next
     estimate_parasitics -placement
     incr step
   }
   set report [open $summary a]
-  puts $report [format "  top: %d delay buffers, registers %.1f ps, tile clock pins %.1f ps at SS" $step $registers $tiles]
+  puts $report [format "  top: %d delay steps on %d branches, registers %.1f ps, tile clock pins %.1f ps at SS" \
+    $step [expr {[llength $branches] / 2}] $registers $tiles]
   close $report
   detailed_placement
   estimate_parasitics -placement

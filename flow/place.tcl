@@ -17,7 +17,8 @@ if {$tie ne "NULL"} {
 # Global placement
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+set routability [expr {[info exists place_routability] && !$place_routability ? "" : "-routability_driven"}]
+global_placement -density $place_density -timing_driven {*}$routability -pad_left 1 -pad_right 1
 
 # Registers that a port budget wants at the edge. The placer pulls them towards the
 # logic behind them, so after global placement they are moved beside their pins and

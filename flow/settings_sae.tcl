@@ -23,6 +23,10 @@ set upper_strap_pitch 10.8
 set top_strap_pitch 21.6
 
 # placement
+# The top's congestion is the row buses on M6 over the tiles, which no cell move can
+# relieve. Routability-driven placement went round 21 times there and ended with more
+# overflow than after 5, so the top is placed for timing alone.
+set place_routability 0
 set place_density 0.70
 
 # The request ports' output and credit registers stand in the east strip beside their
