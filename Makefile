@@ -44,7 +44,7 @@ check-floorplan-tile: $(TILE)/place.odb
 	LEVEL=sae_tile ODB=$< openroad -exit -no_splash flow/checks/floorplan.tcl
 
 check-floorplan-top: $(TOP)/place.odb
-	LEVEL=sae ODB=$< openroad -exit -no_splash flow/checks/floorplan.tcl
+	LEVEL=sae ODB=$< TILE_VIEWS_DIR=$(VIEWS) openroad -exit -no_splash flow/checks/floorplan.tcl
 
 check-floorplan-negative: $(TILE)/place.odb
 	LEVEL=sae_tile ODB=$< OUT=$(BUILD)/checks openroad -exit -no_splash flow/checks/floorplan_negative.tcl

@@ -15,14 +15,20 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 4      sae_tile  detailed route      6e0f0e0      -43.3   -179.5     +9.7      0         12,100 n/a           `tile-first-route`_
 5      sae_tile  placement           789e42f      +20.7   0          n/a       0         n/a    n/a           `top-pin-order`_
 6      sae       placement           789e42f      +14.2   0          n/a       704       n/a    n/a           `top-pin-order`_
+7      sae_tile  GDS, sign-off       47fc13e      -5.1    -5.1       +4.7      0         0      11,597        `tile-scan-groups`_
+8      sae       clock tree          220029b      -382.9  -1,930     +4.9      444       n/a    n/a           `top-first-tree`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
 SRAMs). Hold is the worst of SS and FF. n/a means the stage did not produce
-the figure.
+the figure. Run 7's figures are from extracted parasitics after routing and
+agree with its sign-off run; DRC is the sign-off drc check. Run 8's overflow
+is the trial global route after placement.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
 .. include:: tile-first-route.rst
 .. include:: top-pin-order.rst
 .. include:: first-mutants.rst
+.. include:: tile-scan-groups.rst
+.. include:: top-first-tree.rst

@@ -34,3 +34,53 @@ an early one, so it stays the tile's worst path and is watched at each run.
 Grouping costs wire. Placement-stage wire length rose from 524,157 um to
 592,697 um, since a group's serpentine crosses the group's whole extent in
 every band.
+
+Detailed routing (8 threads) converged in eight passes and 1 h 57 min, with a
+peak of 27.4 GB::
+
+   pass 0  28,904   (M2 end-of-line keep-out 7,191, rechecks 4,616)
+   pass 1   4,572
+   pass 2   3,557
+   pass 3     106
+   pass 7       0
+
+The first pass found more violations than in run 4 at a lower utilization
+(65% after repair against 72%), so the M2 pin-access load, not the hold
+cells alone, sets the router's work at this density on M2 to M5. The next
+routes start from the same settings, since this one converged.
+
+The final stage extracted the routed tile, wrote its views one corner per
+session from the SDC without the clock driver, and streamed the GDS. A whole
+``signoff run`` of the tile followed on that database::
+
+   SIGNOFF FAIL sae_tile (not signed off): 23 passed;
+     failed: rtl, slack, electrical, record
+   fail setup/func/SS: -0.005137 ns, _106468_/QN to _106432_/ENA; 1 of 33629 endpoints
+   fail slew/func/SS: 40 pins over; worst _078626_/A 0.3332 ns (at most 0.32)
+   fail port_buffers: 261 ports meet logic with no buffer or pad between
+   fail registers: 1325 of 16636 registers' next states differ from the RTL
+
+DRC, LVS, IR, power, equivalence with the synthesized netlist, the gate-level
+bench, crossings, coverage and mutants passed. The record check wanted a
+first row in ``runs/signoff.csv``, which a second whole run wrote with
+``--record``.
+
+The rtl check pairs registers by name. Synthesis leaves 84 flops with
+generated names, and the 95 RTL bits that they implement (mostly
+``u_merger.u_run_table.bank_one[16]``) then have no partner, so every
+register that reads them is compared against free inputs. The next synthesis
+keeps register names (``rename -wire`` on the flops before mapping).
+
+The slew misses sit on one buffered high-fanout net whose estimate in the
+flow stayed under 320 ps. The unbuffered beat inputs were never given port
+buffers in the tile's flow. An ECO stage that buffered the ports, repaired
+slew and rerouted from a fresh session on the routed database was tried and
+stopped: its repairs ran without parasitics (EST-0027), and the router's
+first pass on the result reported about 1.09 million violations. It is not
+in the flow. Both fixes go into the tile's placement and route stages for its
+next run.
+
+The layout picture shows a strip along the west edge, about a sixth of the
+width, with almost no wires over it. It was not investigated; if the placer
+keeps logic out of it, the rest routes at a higher density than the 65%
+average.

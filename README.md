@@ -11,45 +11,63 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 ![Top level after placement: four rows of two tiles with three SRAM columns each](doc/images/sae_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size and 1.0 GHz, and the testbench passes on the RTL. The tile has a
-clock tree and a global route with no overflow; its detailed route was
-stopped unconverged (about 12,100 violations). Routing, GDS and the whole
-sign-off run are the next work.
+The design is **not signed off**. The tile `sae_tile` is built by make
+through routing, extraction and GDS, and has had a whole sign-off run, which
+fails on four checks (below). The top `sae` is placed and has a first clock
+tree that is far too late and too wide; it has no route, GDS or whole
+sign-off run yet. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Placement figures come from commit 789e42f, the clock-tree and route
-figures of the tile from commit 6e0f0e0 (same RTL), and the bench and mutant
-figures from the landing run of the commit that carries this README. The
-runs are described in `runs/`.
+Tile figures come from run 7 (flow of commit 47fc13e, RTL of 0ab4b80), top
+placement and tree figures from run 8 (commit 220029b), and the bench and
+mutant figures from the landing run of the commit that carries this README.
+The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, tile | met | +20.7 ps placed (ideal clocks); -43.3 ps at global route after repair (6e0f0e0) | runs 5 and 4 | open |
-| Setup at SS with 5% OCV, top | met | +14.2 ps placed (ideal clocks); trial global route 704 overflows | run 6 | open |
-| Hold at SS and FF, tile | met | +17.3 ps (SS), +9.7 ps (FF) at global route | run 4 | open, not extracted |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 263 to 354 ps at SS (budget about 200 ps); flat not measured | run 4 | open |
-| SLVT share | at most 32% | 2.5% tile, 2.3% top (placed) | placement | met at placement |
-| Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | placement | met at placement |
-| Idle power | at most 15% of full load | not measured | | open |
-| Quarter-load power | at most 40% of full load | not measured | | open |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | not measured | | open |
+| Setup at SS with 5% OCV, tile | met | -5.1 ps on one clock-gate enable (`_106432_/ENA`), all other 33,628 endpoints met | run 7, sign-off | open |
+| Hold at SS and FF, tile | met | +4.7 ps (FF), +15.1 ps (SS), extracted | run 7, sign-off | met |
+| Setup at SS with 5% OCV, top | met | +1.8 ps placed (ideal clocks); -382.9 ps after the first tree | run 8 | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 268 to 359 ps at SS (91 ps spread); top tree puts the tile pins at 573 ps | runs 7 and 8 | open |
+| Clock slew | 60 ps at the clock pins (typical) | 44.8 ps worst over SS and FF at the tile's register pins | run 7 | met at the tile |
+| Slew of data pins | 320 ps | 40 pins of one buffered net at 333 ps (SS) to 353 ps (FF), tile | run 7, sign-off | open |
+| Port buffers | every input port buffered | 261 beat inputs of the tile reach logic unbuffered | run 7, sign-off | open |
+| DRC and LVS | clean | tile clean (sign-off drc and lvs pass) | run 7, sign-off | met at the tile |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes | run 7, sign-off | met at the tile |
+| RTL against the final netlist | proved | fails: 84 flops lose their RTL names in synthesis, so 1,325 registers cannot be paired; the final netlist equals the synthesized one and passes the bench | run 7, sign-off | open |
+| SLVT share | at most 32% | 3.1% over both levels | `make check-gating`, run 7 tile and run 8 top | met |
+| Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating` | met |
+| Idle power | at most 15% of full load | 16.3% on the tile after its tree, estimated wires, top as RTL | power probe of run 7's tree | open |
+| Quarter-load power | at most 40% of full load | 45.0%, same run | power probe | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
-| Coverage, lines and branches | at least 90% | passed at both levels | first mutant run | met |
+| Coverage, lines and branches | at least 90% | passed at both levels | run 7 sign-off, landing run | met |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run | met |
-| Row channels | at most 12 um | 10.80 um each at the floorplan (b1b82df); the last placed top had 10.80, 12.96, 10.80 um | floorplan check | open until a placed top is checked |
+| Row channels | at most 12 um | 10.80 um each in the placed top | floorplan check, run 8 placement | met at placement |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
+
+The power ratios come from a probe of the tile after its tree with estimated
+wires and the top simulated as RTL. The project's power check refuses a tile
+without a tree, and its idle window now opens in the bench. Almost all of the
+idle power is the part of the tile's clock tree above the clock gates.
 
 Open items stand in `signoff/pending` with their figures.
 
 ## Layout
 
-| Level | Outline | Utilization | Cells placed | Flops |
+![Tile after routing](doc/images/sae_tile_final.png)
+
+| Level | Outline | Utilization | Cells | Flops |
 |---|---|---|---|---|
-| `sae_tile` | 109.3 x 168.5 um | 57.8% at floorplan | 64,319 | 16,701 |
-| `sae` | 492.5 x 738.7 um | 52.8% with tiles and SRAMs | 89,570 own, 8 tiles, 24 SRAMs | 6,231 own |
+| `sae_tile` | 109.3 x 168.5 um | 57.8% at floorplan, 65% routed | 69,812 routed, without fillers | 16,701 |
+| `sae` | 492.5 x 738.7 um | 54% placed, tiles and SRAMs at full area | 93,299 own after the first tree, 8 tiles, 24 SRAMs | 6,231 own |
+
+## RTL freeze
+
+The RTL is frozen at commit 0ab4b80, whose RTL the tile's routed database of
+run 7 was built from. Later RTL changes need a reason from a report, a review
+or a failing test, and are listed in `runs/`.
 
 ## Building and testing
 
@@ -62,12 +80,31 @@ test` and every sign-off target.
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks: bench, coverage and mutants at both levels, the tile through placement with its floorplan and scan targets, and early sign-off of both levels. About 20 minutes |
+| `make signoff` | Both levels to GDS, a whole `signoff run` of the tile and then of the top, and the project checks below. Several hours |
 | `make place` | Both levels through placement (`make tile`, `make top` for one) |
-| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `abstract-tile` | One stage of the tile; the same with `-top` |
+| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `cts-tile`, `route-tile`, `final-tile` | One stage of the tile; the same with `-top` |
 | `make check-floorplan-tile`, `check-floorplan-top` | Floorplan and scan targets of a placed level |
+| `make checks` | The project checks below, each also with a `-negative` target that feeds it a bad input |
 
-Stages rerun when the content of their inputs changes. Outputs go to
-`build/`.
+The top reads the tile's final views. `TILE_VIEWS_FROM=cts` lets it read views
+of the tile after its tree instead, so that the top can go ahead while the
+tile routes. Stages rerun when the content of their inputs changes. Outputs
+go to `build/`.
+
+The project's own checks cover what `signoff` does not:
+
+| Target | Check | Last result |
+|---|---|---|
+| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 7 tile and run 8 top |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | tile pass on its final netlist; top on its tree database below |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | see below |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | see below |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | see below |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | cannot pass yet: the top has no final database |
+
+The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
+slew check of the project's own. Sign-off measures clock slew itself.
 
 ## Repository
 
@@ -78,7 +115,7 @@ Stages rerun when the content of their inputs changes. Outputs go to
 | `model/` | Reference model |
 | `tests/cases/` | Directed cases written by the model, with their generator |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
-| `flow/` | Synthesis, scan, floorplan, power grid and placement scripts |
+| `flow/` | Synthesis, scan, floorplan, power grid, placement, clock tree, route and final scripts |
 | `signoff/` | Sign-off configurations, locked limits and open items |
 | `doc/` | Plan, interface, tile internals, integration notes, design review |
-| `runs/` | Run table and run records |
+| `runs/` | Run table, run records and the sign-off record (`signoff.csv`) |
