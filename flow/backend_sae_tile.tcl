@@ -29,7 +29,8 @@ set sram_masters {}
 set tile_masters {}
 
 # timing repair
-set setup_margin 0
+# Extraction read a clock-gate enable 5 ps worse than global routing did
+set setup_margin 10
 
 # Flat timing across both levels reads hold inside a tile 4 to 6 ps worse than the tile alone
 set hold_margin 10

@@ -99,6 +99,9 @@ if {[info exists edge_register_ports]} {
 source $::env(FLOW_DIR)/stitch.tcl
 
 # Repair
+# Each data input gets a buffer of its own at its pin, since a beat bit fans out to
+# several lanes inside
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L

@@ -72,7 +72,9 @@ if {$first_overflow != 0} {
 }
 
 # Repair on global-route parasitics
-repair_design -slew_margin 10 -cap_margin 10
+# The margin covers the gap between these parasitics and the extracted ones, which put
+# one long net 4% over the slew limit
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_design.rpt

@@ -65,11 +65,13 @@ bench, crossings, coverage and mutants passed. The record check wanted a
 first row in ``runs/signoff.csv``, which a second whole run wrote with
 ``--record``.
 
-The rtl check pairs registers by name. Synthesis leaves 84 flops with
-generated names, and the 95 RTL bits that they implement (mostly
-``u_merger.u_run_table.bank_one[16]``) then have no partner, so every
-register that reads them is compared against free inputs. The next synthesis
-keeps register names (``rename -wire`` on the flops before mapping).
+The rtl check pairs registers by name. 84 registers of the final netlist
+have no partner, 12 of which keep generated names from synthesis (such as
+``_106457_``), and 95 RTL bits have none (mostly
+``u_merger.u_run_table.bank_one[16]``). Every register that reads them is
+then compared against free inputs. A Yosys ``rename -wire`` of the flops
+before mapping was tried and left the 12 generated names as they were, so
+the cause is still open.
 
 The slew misses sit on one buffered high-fanout net whose estimate in the
 flow stayed under 320 ps. The unbuffered beat inputs were never given port
@@ -84,3 +86,16 @@ The layout picture shows a strip along the west edge, about a sixth of the
 width, with almost no wires over it. It was not investigated; if the placer
 keeps logic out of it, the rest routes at a higher density than the 65%
 average.
+
+A second whole run with ``--record`` wrote the first rows of
+``runs/signoff.csv`` and ended the same way, without the record check::
+
+   SIGNOFF FAIL sae_tile (not signed off): 23 passed; failed: rtl, slack, electrical
+
+Flat clock check of this tile inside the top of run 8 (``make check-clock``,
+top wires estimated)::
+
+   tile   133608 sinks   786.4 to  958.4 ps
+   top      6190 sinks   735.3 to 1071.8 ps
+   insertion 1071.8 ps (at most 590), skew 336.5 ps (at most 100)
+   CLOCK FAIL

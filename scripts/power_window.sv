@@ -42,11 +42,11 @@ module power_window (
           close_window();
         end
 
-        // The quarter-load run raises the credit latency to the round trip where its traffic
-        // starts. After its flush, the first stretch of 50 pclk cycles without an APB access opens the window,
-        // which leaves out the register polls that end the flush.
+        // The quarter-load run raises the credit latency to the bench's 28-cycle round trip
+        // where its traffic starts. After its flush, the first stretch of 50 pclk cycles without
+        // an APB access opens the window, which leaves out the register polls that end the flush.
         "idle": begin
-          wait (credit_latency_min == sae_tb.CREDIT_ROUND_TRIP);
+          wait (credit_latency_min == 28);
           wait (rate_started);
           @(posedge apb_psel);
           quiet = 0;

@@ -35,7 +35,7 @@ The runs are described in `runs/`.
 | Port buffers | every input port buffered | 261 beat inputs of the tile reach logic unbuffered | run 7, sign-off | open |
 | DRC and LVS | clean | tile clean (sign-off drc and lvs pass) | run 7, sign-off | met at the tile |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes | run 7, sign-off | met at the tile |
-| RTL against the final netlist | proved | fails: 84 flops lose their RTL names in synthesis, so 1,325 registers cannot be paired; the final netlist equals the synthesized one and passes the bench | run 7, sign-off | open |
+| RTL against the final netlist | proved | fails: 84 final registers and 95 RTL registers have no partner by name, so 1,325 registers are not proved; the final netlist equals the synthesized one and passes the bench | run 7, sign-off | open |
 | SLVT share | at most 32% | 3.1% over both levels | `make check-gating`, run 7 tile and run 8 top | met |
 | Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating` | met |
 | Idle power | at most 15% of full load | 16.3% on the tile after its tree, estimated wires, top as RTL | power probe of run 7's tree | open |
@@ -97,11 +97,11 @@ The project's own checks cover what `signoff` does not:
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
 | `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 7 tile and run 8 top |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | tile pass on its final netlist; top on its tree database below |
-| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | see below |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | see below |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: tile's final netlist (run 7), top's tree database (run 8) with the tile netlists in it |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8%, channels 10.80 um |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 1,071.8 ps and 336.5 ps (run 7 tile in run 8 top, top wires estimated) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | see below |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | cannot pass yet: the top has no final database |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fails: the top has no final database |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
