@@ -100,7 +100,7 @@ The project's own checks cover what `signoff` does not:
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: tile's final netlist (run 7), top's tree database (run 8) with the tile netlists in it |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8%, channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 1,071.8 ps and 336.5 ps (run 7 tile in run 8 top, top wires estimated) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | see below |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fails: its simulation does not build with the top's netlist (Verilator internal error); with the top as RTL a probe gave 16.3% and 45.0% |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fails: the top has no final database |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
