@@ -24,6 +24,11 @@ set tile_masters {sae_tile}
 set tile_clock_latency_ps 280
 set delay_buffer BUFx4_ASAP7_75t_L
 
+# Reading the tiles' insertion delay from their views, the builder put 14 delay buffers
+# (350 ps) ahead of the top's register tree and the tile pins at 573 ps. It builds
+# without it here, and the top's branches are delayed after the tree instead.
+set clock_tree_args {-no_insertion_delay}
+
 # timing repair
 set setup_margin 0
 set hold_margin 5

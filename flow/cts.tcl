@@ -127,7 +127,8 @@ clock_tree_synthesis \
   -macro_clustering_size $clock_gate_cluster_size \
   -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -balance_levels \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}[expr {[info exists clock_tree_args] ? $clock_tree_args : {}}]
 report_cts -out_file $out/cts_tree.txt
 
 # SRAM clock pins back on the register leaf nearest each pin

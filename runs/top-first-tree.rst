@@ -38,3 +38,23 @@ its hundred overflow rounds (about 90 seconds each) without a result. The
 trial route after placement had 444 overflows, 316 of them on M6 above the
 tiles along the row edges, where the beat and request buses come down to the
 tile pins. No detailed route, GDS or whole sign-off run of the top exists.
+
+The clock path of a late top register in this tree shows the cause of the
+late registers: the builder, reading the tiles' insertion delay from their
+views, put 14 delay buffers (about 350 ps) ahead of the top's register tree,
+which itself adds about 250 ps over ten levels::
+
+   clk (in)                        4.0 ps
+   delaybuf_228_clk .. _241_clk   61.4 .. 384.1 ps   (BUFx24, fanout 1)
+   clkbuf_regs_0_clk             408.9 ps
+   clkbuf_leaf_13_clk_regs       658.5 ps            (register clock pin)
+
+A second tree was built on the same placement with ``-no_insertion_delay``
+(run 10, not through make, outputs kept apart). The builder then inserted no
+balancing buffers, and the path to ``g_sub[0].u_tile/clk`` reads 265 ps at
+SS, near the 270 ps that the flat limit needs. The step that delays the
+top's own branches afterwards read the tile pins at 665 ps, disagreeing with
+that path report, and added seven steps; the top's registers ended at a mean
+of 914 ps with hold repaired and setup at -570 ps. The measurement of the
+tile pins' arrival in that step is therefore the next thing to fix, before
+the tree is judged again.
