@@ -18,7 +18,7 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 7      sae_tile  GDS, sign-off       47fc13e      -5.1    -5.1       +4.7      0         0      11,597        `tile-scan-groups`_
 8      sae       clock tree          220029b      -382.9  -1,930     +4.9      444       n/a    n/a           `top-first-tree`_
 9      sae_tile  global route        fa2fbef      -11.0   -11.0      +7.2      0         n/a    n/a           `tile-port-buffers`_
-10     sae       clock tree          see record   -570.3  -13,820    -5.3      n/a       n/a    n/a           `top-first-tree`_
+10     sae       clock tree          b010fc4      -570.3  -13,820    -5.3      n/a       n/a    n/a           `top-first-tree`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and

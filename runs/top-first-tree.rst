@@ -50,7 +50,7 @@ which itself adds about 250 ps over ten levels::
    clkbuf_leaf_13_clk_regs       658.5 ps            (register clock pin)
 
 A second tree was built on the same placement with ``-no_insertion_delay``
-(run 10, not through make, outputs kept apart). The builder then inserted no
+(run 10, commit b010fc4, not through make, outputs kept apart). The builder then inserted no
 balancing buffers, and the path to ``g_sub[0].u_tile/clk`` reads 265 ps at
 SS, near the 270 ps that the flat limit needs. The step that delays the
 top's own branches afterwards read the tile pins at 665 ps, disagreeing with
