@@ -29,7 +29,7 @@ The runs are described in `runs/`.
 | Setup at SS with 5% OCV, tile | met | -5.1 ps on one clock-gate enable (`_106432_/ENA`), all other 33,628 endpoints met | run 7, sign-off | open |
 | Hold at SS and FF, tile | met | +4.7 ps (FF), +15.1 ps (SS), extracted | run 7, sign-off | met |
 | Setup at SS with 5% OCV, top | met | +1.8 ps placed (ideal clocks); -382.9 ps after the first tree | run 8 | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | tile tree alone 268 to 359 ps at SS (91 ps spread); top tree puts the tile pins at 573 ps | runs 7 and 8 | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 1,071.8 ps and 336.5 ps flat (`make check-clock`, run 7 tile in run 8 top); tile tree alone 268 to 359 ps at SS; the first tile pin at 265 ps with the builder's insertion-delay balancing off | runs 7, 8 and 10 | open |
 | Clock slew | 60 ps at the clock pins (typical) | 44.8 ps worst over SS and FF at the tile's register pins | run 7 | met at the tile |
 | Slew of data pins | 320 ps | 40 pins of one buffered net at 333 ps (SS) to 353 ps (FF), tile | run 7, sign-off | open |
 | Port buffers | every input port buffered | 261 beat inputs of the tile reach logic unbuffered | run 7, sign-off | open |
