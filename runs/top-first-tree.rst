@@ -55,6 +55,9 @@ balancing buffers, and the path to ``g_sub[0].u_tile/clk`` reads 265 ps at
 SS, near the 270 ps that the flat limit needs. The step that delays the
 top's own branches afterwards read the tile pins at 665 ps, disagreeing with
 that path report, and added seven steps; the top's registers ended at a mean
-of 914 ps with hold repaired and setup at -570 ps. The measurement of the
-tile pins' arrival in that step is therefore the next thing to fix, before
+of 914 ps with hold repaired and setup at -570 ps. Read again in a session of its own, the
+arrival query that the step uses returned no value at that tile pin, and
+report_clock_latency put the top's own registers at 228 to 674 ps before the
+step's buffers are counted out. So both the step's measurement of the tile
+pins and the 450 ps spread of the top's own register tree need fixing before
 the tree is judged again.
