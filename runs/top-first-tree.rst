@@ -57,7 +57,7 @@ top's own branches afterwards read the tile pins at 665 ps, disagreeing with
 that path report, and added seven steps; the top's registers ended at a mean
 of 914 ps with hold repaired and setup at -570 ps. Read again in a session of its own, the
 arrival query that the step uses returned no value at that tile pin, and
-report_clock_latency put the top's own registers at 228 to 674 ps before the
-step's buffers are counted out. So both the step's measurement of the tile
+report_clock_latency put the top's own registers at 228 to 674 ps, where the
+step's summary had read a mean of 914 ps. So both the step's measurement of the tile
 pins and the 450 ps spread of the top's own register tree need fixing before
 the tree is judged again.
