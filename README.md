@@ -13,7 +13,7 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 The design is **not signed off**. The tile `sae_tile` is built by make
 through routing, extraction and GDS, and has had a whole sign-off run, which
-fails on four checks (below). The top `sae` is placed and has a first clock
+fails on three checks (below). The top `sae` is placed and has a first clock
 tree that is far too late and too wide; it has no route, GDS or whole
 sign-off run yet. The RTL is frozen (see RTL freeze).
 
@@ -30,7 +30,7 @@ The runs are described in `runs/`.
 | Hold at SS and FF, tile | met | +4.7 ps (FF), +15.1 ps (SS), extracted | run 7, sign-off | met |
 | Setup at SS with 5% OCV, top | met | +1.8 ps placed (ideal clocks); -382.9 ps after the first tree | run 8 | open |
 | Clock insertion delay, flat | at most 590 ps, skew 100 ps | 1,071.8 ps and 336.5 ps flat (`make check-clock`, run 7 tile in run 8 top); tile tree alone 268 to 359 ps at SS; the first tile pin at 265 ps with the builder's insertion-delay balancing off | runs 7, 8 and 10 | open |
-| Clock slew | 60 ps at the clock pins (typical) | 44.8 ps worst over SS and FF at the tile's register pins | run 7 | met at the tile |
+| Clock slew | 60 ps at the clock pins (typical) | sign-off's clocks check passes at the tile; the flow read 44.8 ps worst over SS and FF at its register pins | run 7, sign-off | met at the tile |
 | Slew of data pins | 320 ps | 40 pins of one buffered net at 333 ps (SS) to 353 ps (FF), tile | run 7, sign-off | open |
 | Port buffers | every input port buffered | 261 beat inputs of the tile reach logic unbuffered | run 7, sign-off | open |
 | DRC and LVS | clean | tile clean (sign-off drc and lvs pass) | run 7, sign-off | met at the tile |
@@ -38,19 +38,21 @@ The runs are described in `runs/`.
 | RTL against the final netlist | proved | fails: 84 final registers and 95 RTL registers have no partner by name, so 1,325 registers are not proved; the final netlist equals the synthesized one and passes the bench | run 7, sign-off | open |
 | SLVT share | at most 32% | 3.1% over both levels | `make check-gating`, run 7 tile and run 8 top | met |
 | Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating` | met |
-| Idle power | at most 15% of full load | 16.3% on the tile after its tree, estimated wires, top as RTL | power probe of run 7's tree | open |
-| Quarter-load power | at most 40% of full load | 45.0%, same run | power probe | open |
+| Idle power | at most 15% of full load | 16.3% on the tile after its tree, estimated wires, top as RTL | power probe of run 4's tile (6e0f0e0) | open |
+| Quarter-load power | at most 40% of full load | 45.0%, same probe | power probe of run 4's tile | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | passed at both levels | run 7 sign-off, landing run | met |
-| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run | met |
+| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run; tile also run 7 sign-off | met |
 | Row channels | at most 12 um | 10.80 um each in the placed top | floorplan check, run 8 placement | met at placement |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
 
-The power ratios come from a probe of the tile after its tree with estimated
-wires and the top simulated as RTL. The project's power check refuses a tile
-without a tree, and its idle window now opens in the bench. Almost all of the
-idle power is the part of the tile's clock tree above the clock gates.
+The power ratios come from a probe of run 4's tile after its tree (before the
+scan chains were regrouped), with estimated wires and the top simulated as
+RTL. The project's power check does not yet build with the top's netlist. It
+refuses a tile without a tree, and its idle window now opens in the bench.
+Almost all of the idle power is the part of the tile's clock tree above the
+clock gates.
 
 Open items stand in `signoff/pending` with their figures.
 
