@@ -16,6 +16,6 @@ own::
      after repair     ss setup WNS -11.0 ps, ff hold WNS +7.2 ps
 
 The setup margin did not carry through global routing: the worst path is
-11 ps short, against -0.8 ps in run 7. Detailed routing was still running
-when these figures were taken, so this run has no routed database, and run 7
-remains the tile of record.
+11 ps short, against -0.8 ps in run 7. Detailed routing (29,356 violations
+after its first pass) was stopped in its second pass, so this run has no
+routed database, and run 7 remains the tile of record.
