@@ -11,23 +11,24 @@ set clock_gate_cluster_diameter 30
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_largest_buffer BUFx24_ASAP7_75t_L
 set clock_upsize_slew_ps 45
-set clock_split_slew_ps 60
+# The top does not split slow branch nets: in a trial the copies put the ungated
+# registers 80 ps later still, and repair buffers the slow nets.
+set clock_split_slew_ps 100000
+set trim_register_delay 1
+set delay_step_ps 25
 set clock_target_ps 530
 
 # SRAMs that share a clock net with registers are hung on the register tree after it is built
 set sram_masters {fakeram7_64x256}
 
-# The tiles stay on the macro tree, and the top's own registers trail their clock pins by
-# the tile's own latency at SS. That is the tile's mean register arrival less the arrival
-# at its clock pin, both at SS in the routed tile.
+# The tile clock pins get a trunk of their own after the register tree is built, and the
+# top's register tree is delayed to trail them by the tile's own latency at SS: the
+# tile's mean register arrival less the arrival at its clock pin, both at SS in the
+# routed tile.
 set tile_masters {sae_tile}
 set tile_clock_latency_ps 280
 set delay_buffer BUFx4_ASAP7_75t_L
-
-# Reading the tiles' insertion delay from their views, the builder put 14 delay buffers
-# (350 ps) ahead of the top's register tree and the tile pins at 573 ps. It builds
-# without it here, and the top's branches are delayed after the tree instead.
-set clock_tree_args {-no_insertion_delay}
+set trunk_segment_um 150
 
 # timing repair
 set setup_margin 0
@@ -35,12 +36,14 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route
-set signal_layers M2-M7
-set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.05 M7 0.05}
+set signal_layers M2-M8
+set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.05 M7 0.05 M8 0.05}
 
 # Detailed routing starts only above these slacks at global route (setup at SS, hold at
-# any corner)
-set route_wns_floor_ps -60
+# any corner). The top's first pass routes with its clock-gate enable and tile-output
+# paths still failing (-254 ps after the tree in run 12), so that it reaches GDS and
+# sign-off; the figure is a listed miss.
+set route_wns_floor_ps -300
 set route_hold_floor_ps -20
 
 # detailed route

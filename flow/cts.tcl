@@ -54,24 +54,20 @@ proc mean_register_arrival {corner} {
   return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc mean_pin_arrival {pins corner} {
-  set values {}
-  foreach pin $pins {
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      lappend values [dict get $corners $corner]
-    }
-  }
-  return [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# Tile clock pins
-# An own-register branch buffer ahead of the tree makes the builder skip the whole net
-# (CTS-0105), so the tree is built over every sink and the top's registers are delayed
-# after it, at the roots of their branches.
-set tile_pins {}
+# Tile clock pins off the tree
+# The tree builder puts the tile clock pins on its macro tree with the clock gates and
+# balances them against the registers through the tiles' insertion delay, which left
+# the tile pins late and the top's registers spread over 450 ps (runs 8 and 10). The
+# tile pins leave the net here and get a trunk of their own once the register tree
+# stands; the register tree is then delayed to trail the tile pins by the tiles' latency.
+set tile_iterms {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $tile_masters} {
-    lappend tile_pins [sta::find_pin [[$inst findITerm clk] getName]]
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend tile_iterms $iterm
+      $iterm disconnect
+    }
   }
 }
 
@@ -112,6 +108,7 @@ foreach inst [$block getInsts] {
     $inst swapMaster $gate
   }
 }
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -285,66 +282,203 @@ if {![llength $tile_masters]} {
   }
 }
 
-# Top's own registers to the tiles' arrival
-# The builder balances the tile clock pins with the registers. The registers must trail
-# the pins by the tile's own latency, so every branch root that is not a tile pin (the
-# register tree's net and each clock gate's clock pin) gets one more delay buffer a step,
-# until the mean register arrival at SS is there.
-if {[llength $tile_pins]} {
-  set branches {}
-  set regs [$block findNet clk_regs]
-  if {$regs ne "NULL"} {
-    set loads {}
-    foreach iterm [$regs getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getName]
-      }
-    }
-    lappend branches clk_regs $loads
-  }
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match ICG* $master]} {
-      continue
-    }
-    set origin [clock_origin [[$inst findITerm CLK] getNet]]
-    if {[lindex $origin 0] ne "clk"} {
+# Median clock arrival in ps at SS of the registers behind clock gates (1) and of the
+# others (0), on the clock of the port clk
+proc branch_medians {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set iterm [$inst findITerm CLK]
-    lappend branches [[$iterm getNet] getName] [list [$iterm getName]]
+    lassign [clock_origin [$iterm getNet]] port gated
+    if {$port ne "clk"} {
+      continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin [$iterm getName]] vertices] 0] rise 1]
+    if {[dict exists $arrival clk ss]} {
+      dict lappend found $gated [expr {1e12 * [dict get $arrival clk ss]}]
+    }
   }
+  return [dict map {gated values} $found {lindex [lsort -real $values] [expr {[llength $values] / 2}]}]
+}
 
+# The builder balances the ungated register tree against the clock gates' branches with
+# a chain of delay buffers ahead of it. In the top it overshot by 80 to 160 ps (the
+# ungated median against the gated one in trials on run 8's placement). Where
+# trim_register_delay is set, buffers of that chain come out, one per step of
+# delay_step_ps, until the two medians meet.
+if {[info exists trim_register_delay] && $trim_register_delay} {
+  set regs [$block findNet clk_regs]
+  set chain {}
+  if {$regs ne "NULL"} {
+    set net $regs
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[string match delaybuf_* [$driver getName]]} {
+        lappend chain [$driver getName]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set medians [branch_medians]
+  set removed 0
+  if {[dict exists $medians 0] && [dict exists $medians 1]} {
+    set excess [expr {[dict get $medians 0] - [dict get $medians 1]}]
+    set count [expr {min([llength $chain], int(floor($excess / $delay_step_ps)))}]
+    if {$count > 0} {
+      remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+      set removed $count
+      estimate_parasitics -placement
+    }
+  }
+  set after [branch_medians]
+  set report [open $summary a]
+  puts $report [format "  register tree: %d of %d delay buffers removed; median ungated %.1f, gated %.1f ps at SS (before: %.1f, %.1f)" \
+    $removed [llength $chain] [dict get $after 0] [dict get $after 1] [dict get $medians 0] [dict get $medians 1]]
+  close $report
+}
+
+# Tile trunk
+# The tile pins stand in four rows of two (west R0, east MY), symmetric about the
+# centre of the pin set. The trunk halves the pins by row, north before south, down to
+# one row, whose two pins share a buffer between them; every pin then sees the same
+# number of stages and the same wire lengths. A segment longer than
+# trunk_segment_um gets evenly spaced repeaters, on the same count for each branch.
+proc trunk_inst {name x y in_net} {
+  global block trunk_master
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x - [$trunk_master getWidth] / 2)}] [expr {round($y - [$trunk_master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Repeaters along the L from one point to another (x first); returns the net at the end
+proc trunk_segment {from to net prefix} {
+  global trunk_segment_um dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / ($trunk_segment_um * $dbu))) - 1}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / double($count + 1)}]
+    set dx [expr {min($along, abs($x1 - $x0))}]
+    set x [expr {$x0 + ($x1 >= $x0 ? $dx : -$dx)}]
+    set dy [expr {$along - $dx}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $dy : -$dy)}]
+    set net [trunk_inst ${prefix}_r$k $x $y $net]
+  }
+  return $net
+}
+
+proc trunk_centre {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}
+
+proc trunk_tree {iterms net from prefix} {
+  set centre [trunk_centre $iterms]
+  set net [trunk_segment $from $centre $net $prefix]
+  set net [trunk_inst $prefix {*}$centre $net]
+  set rows [lsort -unique -integer [lmap iterm $iterms {[$iterm getBBox] yMin}]]
+  if {[llength $rows] <= 1} {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    return
+  }
+  set sorted [lsort -command {apply {{a b} {
+    set ya [[$a getBBox] yMin]
+    set yb [[$b getBBox] yMin]
+    expr {$ya != $yb ? ($yb > $ya ? 1 : -1) : [[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  trunk_tree [lrange $sorted 0 [expr {$half - 1}]] $net $centre ${prefix}n
+  trunk_tree [lrange $sorted $half end] $net $centre ${prefix}s
+}
+
+# Arrival of the clock's rising edge at a pin, in ps at SS: the midpoint of early and
+# late, as the SDC's budgets count register arrivals
+proc pin_arrival_ps {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk ss]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [expr {1e12 * [dict get $found clk ss]}]
+}
+
+if {[llength $tile_iterms]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set trunk_master [[ord::get_db] findMaster $clock_largest_buffer]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set box [$port getBBox]
+  set port_xy [list [expr {[[$block getCoreArea] xMin] + round(2 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  # The register tree's root pins: every load of the port net before the trunk joins
+  set root_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_pins [$iterm getName]
+    }
+  }
+  set trunk_net [trunk_inst clk_trunk_port {*}$port_xy $port_net]
+  trunk_tree $tile_iterms $trunk_net $port_xy clk_trunk_t
+  detailed_placement
+  estimate_parasitics -placement
+
+  set tile_pins [lmap iterm $tile_iterms {sta::find_pin [$iterm getName]}]
+  if {[info exists ::env(CTS_TREE_ONLY)]} {
+    write_db $out/cts_tree.odb
+    exit
+  }
   set step 0
+  set trunk_steps 0
   while {$step < 24} {
     set registers [mean_register_arrival ss]
-    set tiles [mean_pin_arrival $tile_pins ss]
+    set arrivals [lmap pin $tile_pins {pin_arrival_ps $pin}]
+    set tiles [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set lag [expr {$registers - $tiles}]
-    if {$lag >= $tile_clock_latency_ps - 10} {
+    puts [format "clock step %d: registers %.1f ps, tile pins %.1f to %.1f ps at SS" $step $registers \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    if {$lag < $tile_clock_latency_ps - 10} {
+      set pins [lmap name $root_pins {sta::find_pin $name}]
+      insert_buffer -buffer_cell $delay_buffer -net [[[$block findITerm [lindex $root_pins 0]] getNet] getName] -load_pins $pins \
+        -buffer_name clk_own_delay_$step -net_name clk_own_delay_$step
+    } elseif {$lag > $tile_clock_latency_ps + 30} {
+      set load [[$block findInst clk_trunk_port] findITerm A]
+      insert_buffer -buffer_cell $delay_buffer -net [[$load getNet] getName] -load_pins [list [sta::find_pin [$load getName]]] \
+        -buffer_name clk_trunk_delay_$trunk_steps -net_name clk_trunk_delay_$trunk_steps
+      incr trunk_steps
+    } else {
       break
     }
-    set next {}
-    set index 0
-    foreach {net loads} $branches {
-      set pins [lmap name $loads {sta::find_pin $name}]
-      insert_buffer -buffer_cell $delay_buffer -net $net -load_pins $pins \
-        -buffer_name clk_own_delay_${step}_$index -net_name clk_own_delay_${step}_$index
-      # The command appends a number to the names that it is given, so the new net is
-      # found from a load
-      set moved [[$block findITerm [lindex $loads 0]] getNet]
-      if {[$moved getName] eq $net} {
-        error "no delay buffer was inserted on $net"
-      }
-      lappend next [$moved getName] $loads
-      incr index
-    }
-    set branches $next
     estimate_parasitics -placement
     incr step
   }
   set report [open $summary a]
-  puts $report [format "  top: %d delay steps on %d branches, registers %.1f ps, tile clock pins %.1f ps at SS" \
-    $step [expr {[llength $branches] / 2}] $registers $tiles]
+  puts $report [format "  top: %d delay steps on the register root, %d on the tile trunk; registers %.1f ps, tile clock pins %.1f to %.1f ps (mean %.1f) at SS" \
+    [expr {$step - $trunk_steps}] $trunk_steps $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tiles]
   close $report
   detailed_placement
   estimate_parasitics -placement

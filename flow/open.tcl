@@ -49,6 +49,10 @@ read_sdc $::env(SDC)
 
 # Parasitics
 source $platform/setRC.tcl
+# The kit's estimates stop at M7. M8 and M9 take the resistance of the extraction rules
+# and the capacitance of M7, for the top's signal wires on M8 and its straps.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 set_wire_rc -clock -layer M5
 
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*]

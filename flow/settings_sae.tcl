@@ -33,7 +33,10 @@ set place_density 0.70
 # pins, with room for the port buffers between them and the edge
 set edge_register_ports {req*}
 set edge_register_gap 6.0
-set top_layer M7
+# Horizontal wires over the tiles have only M6, whose straps leave three tracks in some
+# gcells: the trial route put 316 of its 444 overflows there. M8 takes the long
+# horizontal buses (no overflow in a trial on run 10's tree).
+set top_layer M8
 set layer_adjustment 0.25
 
 # scan: clock port, chain count, first chain index. Core chains 0 to 7 run through
