@@ -32,7 +32,7 @@ VIEWS := $(TILE)/final_views
 endif
 
 .PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
-	synth-top floorplan-top pdn-top place-top cts-tile route-tile final-tile cts-top route-top final-top \
+	synth-top floorplan-top pdn-top place-top cts-tile grt-tile route-tile final-tile cts-top grt-top route-top final-top \
 	clean-flow FORCE
 
 # Landing checks, as CI runs them
@@ -66,9 +66,11 @@ pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb $(TOP)/place.png
 
 cts-tile: $(TILE)/cts.odb
+grt-tile: $(TILE)/grt.odb
 route-tile: $(TILE)/route.odb
 final-tile: $(TILE)/final.odb
 cts-top: $(TOP)/cts.odb
+grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
 final-top: $(TOP)/final.odb
 
@@ -177,7 +179,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
 endef
 
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
-$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,cts)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),grt,cts)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,grt)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))
 
 # The final stage writes the tile's views, one corner per session
@@ -187,7 +190,7 @@ $(TILE)/final_views/sae_tile.lef $(TILE)/final_views/sae_tile_ss.lib $(TILE)/fin
 include scripts/checks.mk
 
 # The top's later stages time the tiles through their views
-$(TOP)/cts.sig $(TOP)/route.sig $(TOP)/final.sig: $(TILE_VIEWS)
+$(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig $(TOP)/final.sig: $(TILE_VIEWS)
 
 # Both levels to GDS, then sign-off of each and the project's own checks. The tile is
 # signed off first, because the top's run reads the tile's report.

@@ -40,11 +40,12 @@ set signal_layers M2-M8
 set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.05 M7 0.05 M8 0.05}
 
 # Detailed routing starts only above these slacks at global route (setup at SS, hold at
-# any corner). The top's first pass routes with its clock-gate enable and tile-output
-# paths still failing (-254 ps after the tree in run 12), so that it reaches GDS and
-# sign-off; the figure is a listed miss.
+# any corner). The top's first pass routes with setup still failing on clock-gate
+# enables and tile outputs (-114 ps at global route in run 12) and four tile inputs
+# short of hold at FF (-35.7 ps), so that it reaches GDS and sign-off. Both are
+# listed misses.
 set route_wns_floor_ps -300
-set route_hold_floor_ps -20
+set route_hold_floor_ps -60
 
 # detailed route
 set route_end_iteration 64

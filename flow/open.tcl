@@ -190,3 +190,26 @@ proc unplaced_ports {} {
   }
   return $names
 }
+
+# Setup and hold by corner, in ps
+proc corner_slacks {} {
+  set slacks {}
+  foreach name $::corners {
+    set corner [sta::find_scene $name]
+    dict set slacks $name [list \
+      [expr {1e12 * [sta::worst_slack_scene $corner max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $corner min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $corner min]}]]
+  }
+  return $slacks
+}
+
+proc report_slacks {file title} {
+  set report [open $file a]
+  puts $report "\n$title"
+  dict for {name values} [corner_slacks] {
+    puts $report [format "  %s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f ps" $name {*}$values]
+  }
+  close $report
+}
