@@ -40,16 +40,39 @@ setattr -unset init
 
 hierarchy -check -top $level
 
+# Arrays as flops
+# We map arrays here so that every word keeps its RTL name (bank_one[16]). The
+# memory passes in synth widen the words and copy read pointers into unnamed flops.
+# Tcl's own proc and rename hide the Yosys commands of the same name.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
+# Zero start
+# Flops start at zero while the logic is optimized, as the RTL check assumes. A flop
+# without reset that only ever loads a constant (slot_keep[*][0]) then stays, and a
+# read past the end of an array gives zero.
+setundef -zero -init {t:$*ff*}
+setundef -undriven -zero
+
 # Generic synthesis
-synth -top $level -flatten -noabc -run :fine
-synth -top $level -flatten -noabc -run fine:check
+# No FSM recoding, so that state registers keep their RTL encoding.
+synth -top $level -flatten -noabc -nofsm -run :fine
+synth -top $level -flatten -noabc -nofsm -run fine:check
+
+# Flop names
+# Flops take the name of the register on Q before the purge, which moves Q onto an
+# alias such as a port or an array read.
+yosys rename -wire
 opt -purge
-renames -wire
 
 # Clock gates from register enables
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 2
 
 # Flops and logic
+setattr -unset init
 dfflibmap -liberty $seq_lib {*}$dont_use
 opt
 
