@@ -45,8 +45,19 @@ fi
 # which Verilator hides by default
 scripts/cell_models.sh "$out/cells.v" untraced || { echo "POWER FAIL: cell models"; exit 1; }
 
+# The top netlist has a hold buffer on every host_data bit. Verilator 5.046 folds these traced
+# buffers into the bench's host_data, which the bench writes from a task started by fork/join_none,
+# and then stops in V3Localize with "AstVarRef not under function". Keeping the bench's drivers
+# of the top's inputs public stops the fold at the ports.
+{
+  echo '`verilator_config'
+  for name in 'host_*' 'apb_*' req_credit rst_n presetn 'scan_*'; do
+    echo "public_flat_rd -module \"sae_tb\" -var \"$name\""
+  done
+} > "$out/bench.vlt"
+
 verilator --binary --timing -j "${THREADS:-2}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --trace-saif --trace-underscore --top-module sae_tb -Itb --Mdir "$out/obj" -o sim \
+  --trace-saif --trace-underscore --top-module sae_tb -Itb --Mdir "$out/obj" -o sim "$out/bench.vlt" \
   "${top_sources[@]}" "$out/sae_tile.v" tb/fakeram7_64x256.sv scripts/icg_cell.sv "$out/cells.v" \
   tb/sae_tb.sv scripts/power_window.sv > "$out/verilate.log" 2>&1 \
   || { tail -20 "$out/verilate.log"; echo "POWER FAIL: simulation build"; exit 1; }
