@@ -148,13 +148,15 @@ if {$write_views} {
 }
 
 # GDS
-# The kit's layer map needs the LEFs by absolute path, or a DEF read from here loses its vias.
+# The kit's layer map needs the LEFs by absolute path, or a DEF read from here loses its vias,
+# and a macro whose LEF is not found becomes a cell of no size, which puts mirrored copies off
+# their places (run 12).
 # Cells that the DEF reader made from LEF are emptied and then filled from the GDS files.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L SL R} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-lappend lefs $platform/lef/fakeram7_64x256.lef {*}$macro_lefs
+lappend lefs $platform/lef/fakeram7_64x256.lef {*}[lmap lef $macro_lefs {file normalize $lef}]
 set gds_files [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
 lappend gds_files {*}$macro_gds
 

@@ -1,6 +1,8 @@
 # Urtite-SAE top level
 include = "signoff/sae.limits.toml"
 design = "design.json"
+# The top's layout holds eight tiles and 24 SRAMs, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/sae/synth.v"
@@ -27,6 +29,11 @@ lef = "build/flow/sae_tile/final_views/sae_tile.lef"
 gds = "build/flow/sae_tile/final.gds"
 lib = { slow = "build/flow/sae_tile/final_views/sae_tile_ss.lib", typical = "build/flow/sae_tile/final_views/sae_tile_ss.lib", fast = "build/flow/sae_tile/final_views/sae_tile_ff.lib" }
 report = "build/signoff/sae_tile/report.json"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "The APB slave launches an access from its setup phase and answers apb_pready from a flop, so the enable phase carries no information (RTL of sae_apb)."
 
 [[inserted]]
 hold = { scan_en = 0 }
