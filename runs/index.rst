@@ -19,13 +19,19 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 8      sae       clock tree          220029b      -382.9  -1,930     +4.9      444       n/a    n/a           `top-first-tree`_
 9      sae_tile  global route        fa2fbef      -11.0   -11.0      +7.2      0         n/a    n/a           `tile-port-buffers`_
 10     sae       clock tree          b010fc4      -570.3  -13,820    -5.3      n/a       n/a    n/a           `top-first-tree`_
+11     sae_tile  detailed route      fa2fbef      n/a     n/a        n/a       0         2,038  n/a           `top-first-route`_
+12     sae       GDS, sign-off       59c92c5      -103.9  -266.7     -38.1     0         0      194,501       `top-first-route`_
+13     sae_tile  global route        d3ef6a9      -5.8    -5.8       -3.7      0         n/a    n/a           `tile-register-names`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
 SRAMs). Hold is the worst of SS and FF. n/a means the stage did not produce
 the figure. Run 7's figures are from extracted parasitics after routing and
 agree with its sign-off run; DRC is the sign-off drc check. Run 8's overflow
-is the trial global route after placement.
+is the trial global route after placement. Run 11's DRC figure is the router's
+count when the run was ended. Run 12's figures are from extracted parasitics
+after routing and agree with its sign-off run; its DRC figure is the router's
+(sign-off drc: see the record).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -35,3 +41,5 @@ is the trial global route after placement.
 .. include:: tile-scan-groups.rst
 .. include:: top-first-tree.rst
 .. include:: tile-port-buffers.rst
+.. include:: top-first-route.rst
+.. include:: tile-register-names.rst

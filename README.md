@@ -9,50 +9,56 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after placement: four rows of two tiles with three SRAM columns each](doc/images/sae_place.png)
+![Top level after routing: four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-The design is **not signed off**. The tile `sae_tile` is built by make
-through routing, extraction and GDS, and has had a whole sign-off run, which
-fails on three checks (below). The top `sae` is placed and has a first clock
-tree that is far too late and too wide; it has no route, GDS or whole
-sign-off run yet. The RTL is frozen (see RTL freeze).
+The design is **not signed off**. Both levels are built by make through
+routing, extraction and GDS, and each has had a whole sign-off run: the tile
+in run 7 and the top in run 12. Both runs fail (below). The top's first route
+uses M8 for 5% of its signal wire, which the specification keeps for power,
+and its own clock tree arrives far later than the flat budget allows. The RTL
+is frozen (see RTL freeze).
 
 ## Targets and results
 
-Tile figures come from run 7 (flow of commit 47fc13e, RTL of 0ab4b80), top
-placement and tree figures from run 8 (commit 220029b), and the bench and
-mutant figures from the landing run of the commit that carries this README.
-The runs are described in `runs/`.
+Tile figures come from run 7 (flow of commit 47fc13e, RTL of 0ab4b80) and
+its sign-off run. Top figures come from run 12 (flow of commit 59c92c5 on
+run 7's tile) and its whole sign-off run. Bench and mutant figures come from
+the landing run of the commit that carries this README. The runs are described
+in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | -5.1 ps on one clock-gate enable (`_106432_/ENA`), all other 33,628 endpoints met | run 7, sign-off | open |
 | Hold at SS and FF, tile | met | +4.7 ps (FF), +15.1 ps (SS), extracted | run 7, sign-off | met |
-| Setup at SS with 5% OCV, top | met | +1.8 ps placed (ideal clocks); -382.9 ps after the first tree | run 8 | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 1,071.8 ps and 336.5 ps flat (`make check-clock`, run 7 tile in run 8 top); tile tree alone 268 to 359 ps at SS; the first tile pin at 265 ps with the builder's insertion-delay balancing off | runs 7, 8 and 10 | open |
-| Clock slew | 60 ps at the clock pins (typical) | sign-off's clocks check passes at the tile; the flow read 44.8 ps worst over SS and FF at its register pins | run 7, sign-off | met at the tile |
-| Slew of data pins | 320 ps | 40 pins of one buffered net at 333 ps (SS) to 353 ps (FF), tile | run 7, sign-off | open |
-| Port buffers | every input port buffered | 261 beat inputs of the tile reach logic unbuffered | run 7, sign-off | open |
-| DRC and LVS | clean | tile clean (sign-off drc and lvs pass) | run 7, sign-off | met at the tile |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes | run 7, sign-off | met at the tile |
-| RTL against the final netlist | proved | fails: 84 final registers and 95 RTL registers have no partner by name, so 1,325 registers are not proved; the final netlist equals the synthesized one and passes the bench | run 7, sign-off | open |
-| SLVT share | at most 32% | 3.1% over both levels | `make check-gating`, run 7 tile and run 8 top | met |
-| Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating` | met |
-| Idle power | at most 15% of full load | 16.3% on the tile after its tree, estimated wires, top as RTL | power probe of run 4's tile (6e0f0e0) | open |
-| Quarter-load power | at most 40% of full load | 45.0%, same probe | power probe of run 4's tile | open |
+| Setup at SS with 5% OCV, top | met | -103.9 ps on a clock-gate enable (`select[1]` to `_55790_/ENA`), 5 of 23,014 endpoints miss; TT -8.5 ps | run 12, sign-off | open |
+| Hold, top | met | -38.1 ps at FF (146 endpoints), -17.0 ps at SS (49, tile `fill_data` into SRAM `wd_in`) | run 12, sign-off | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 822.2 ps and 336.1 ps flat: tile flops 621 to 772 ps, top flops 486 to 822 ps at SS (`make check-clock`, run 7 tile in run 12 top, both extracted) | runs 7 and 12 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile passes; top 186.3 ps at TT on 21 of 6,231 clock pins | runs 7 and 12, sign-off | open at the top |
+| Port skew, top | 50 ps from the mean arrival | 144.1 ps at SS (30 of 2,694 port registers over) | run 12, sign-off | open |
+| Slew of data pins | 320 ps | tile 40 pins at 333 to 353 ps; top 355 pins over at SS, worst 464 ps | runs 7 and 12, sign-off | open |
+| Port buffers | every port buffered | tile: 261 beat inputs unbuffered; top: 8 `scan_out` ports | runs 7 and 12, sign-off | open |
+| Routing layers, top | signals up to M7 | 125,400 um of signal wire on M8 (5% of the total) | run 12 | open |
+| DRC and LVS | clean | tile clean; top LVS passes on the GDS written again (its first GDS put the mirrored tiles off their places), DRC TOPDRC | runs 7 and 12, sign-off | TOPDRCSTATE |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes; top TOPIR | runs 7 and 12, sign-off | TOPIRSTATE |
+| RTL against the final netlist | proved | tile fails: 84 final and 95 RTL registers have no partner by name, so 1,325 registers are not proved; top passes | runs 7 and 12, sign-off | open at the tile |
+| Gate-level simulation | passes | tile passes; top fails in every test, a tile's contract check fires in the first cycle | runs 7 and 12, sign-off | open at the top |
+| SLVT share | at most 32% | 3.1% over both levels (605,288 cells) | `make check-gating`, run 7 tile and run 12 top | met |
+| Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating`, runs 7 and 12 | met |
+| Idle power | at most 15% of full load | 14.9% of 146.9 mW (21.9 mW) | `make check-power`, run 7 tile and run 12 top, extracted | met, by 0.1 point |
+| Quarter-load power | at most 40% of full load | 47.2% (69.3 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
-| Coverage, lines and branches | at least 90% | passed at both levels | run 7 sign-off, landing run | met |
+| Coverage, lines and branches | at least 90% | passed at both levels | runs 7 and 12 sign-off, landing run | met |
 | Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run; tile also run 7 sign-off | met |
-| Row channels | at most 12 um | 10.80 um each in the placed top | floorplan check, run 8 placement | met at placement |
+| Row channels | at most 12 um | 10.80 um each | floorplan check, run 12 | met |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
 
-The power ratios come from a probe of run 4's tile after its tree (before the
-scan chains were regrouped), with estimated wires and the top simulated as
-RTL. The project's power check does not yet build with the top's netlist. It
-refuses a tile without a tree, and its idle window now opens in the bench.
-Almost all of the idle power is the part of the tile's clock tree above the
-clock gates.
+The power figures come from `make check-power` on the final netlists and
+their extracted parasitics (run 7's tile, run 12's top), with the bench's
+activity. Almost all of the idle power is the part of the tile's clock tree
+above the clock gates (an earlier probe of run 4's tile). Flat hold misses
+by far more than sign-off reads through the tile's views (-17.0 ps at SS on
+the same paths); the gap is not explained yet.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -63,7 +69,7 @@ Open items stand in `signoff/pending` with their figures.
 | Level | Outline | Utilization | Cells | Flops |
 |---|---|---|---|---|
 | `sae_tile` | 109.3 x 168.5 um | 57.8% at floorplan, 65% routed | 69,812 routed, without fillers | 16,701 |
-| `sae` | 492.5 x 738.7 um | 54% placed, tiles and SRAMs at full area | 93,299 own after the first tree, 8 tiles, 24 SRAMs | 6,231 own |
+| `sae` | 492.5 x 738.7 um | 54% routed, tiles and SRAMs at full area | 93,975 own routed, without fillers, 8 tiles, 24 SRAMs | 6,231 own |
 
 ## RTL freeze
 
@@ -84,7 +90,7 @@ test` and every sign-off target.
 | `make test` | The landing checks: bench, coverage and mutants at both levels, the tile through placement with its floorplan and scan targets, and early sign-off of both levels. About 20 minutes |
 | `make signoff` | Both levels to GDS, a whole `signoff run` of the tile and then of the top, and the project checks below. Several hours |
 | `make place` | Both levels through placement (`make tile`, `make top` for one) |
-| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `cts-tile`, `route-tile`, `final-tile` | One stage of the tile; the same with `-top` |
+| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` | One stage of the tile; the same with `-top` |
 | `make check-floorplan-tile`, `check-floorplan-top` | Floorplan and scan targets of a placed level |
 | `make checks` | The project checks below, each also with a `-negative` target that feeds it a bad input |
 
@@ -98,12 +104,12 @@ The project's own checks cover what `signoff` does not:
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 7 tile and run 8 top |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: tile's final netlist (run 7), top's tree database (run 8) with the tile netlists in it |
-| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8%, channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 1,071.8 ps and 336.5 ps (run 7 tile in run 8 top, top wires estimated) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fails: its simulation does not build with the top's netlist (Verilator internal error); with the top as RTL a probe gave 16.3% and 45.0% |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fails: the top has no final database |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 7 tile and run 12 top: 3.1% SLVT, 98.3% gated |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: tile's final netlist (run 7, 2 chains) and top's final netlist (run 12, 10 chains, 8 through the tiles) |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 822.2 ps and 336.1 ps (run 7 tile in run 12 top, both extracted) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -185.1 ps (SS, func) and -144.9 ps (FF, func) on tile `fill_data` into SRAM `wd_in` (run 7 tile and run 12 top) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
