@@ -91,6 +91,18 @@ check: from a random start the top's reset synchronizer can release a tile's
 ``rst_n`` alone. That needs the checks armed by a first reset, an RTL change
 after the freeze, which is left for the next run.
 
+The second whole run, on the GDS written again, ended::
+
+   SIGNOFF FAIL sae (not signed off): 20 passed; failed: drc, lvs, levels;
+   open: gatesim, routing, ir, slack, clocks, electrical
+
+lvs passed its checks and failed only on the pending row of the first
+run's fault, which is now removed. drc found 93 M8 spacing markers
+(``M8.S.4``, ``M8.S.5``) in the 740 of 3,700 windows that it sampled, all on
+the signal wires on M8. ir reads 16.24% on VSS at a clock gate in the channel
+between tiles 0 and 2 and 2.36% on VDD, against 2%; M5 and M6 straps of both
+nets run through that channel, and the cause is not found.
+
 Global route is now a stage of its own (``grt``). Run 12's global-route
 database came from the combined route script of commit c6d0d72, whose floor
 check stopped it; its figures file was written from that run's summary when

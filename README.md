@@ -13,7 +13,10 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 The design is **not signed off**. Both levels are built by make through
 routing, extraction and GDS, and each has had a whole sign-off run: the tile
-in run 7 and the top in run 12. Both runs fail (below). The top's first route
+in run 7 and the top in run 12. Both fail (below). The top's second run
+failed on drc, on levels (the tile's run fails) and on a pending row that
+its lvs no longer needed, and left gatesim, routing, ir, slack, clocks and
+electrical open on their pending rows. The top's first route
 uses M8 for 5% of its signal wire, which the specification keeps for power,
 and its own clock tree arrives far later than the flat budget allows. The RTL
 is frozen (see RTL freeze).
@@ -24,7 +27,10 @@ Tile figures come from run 7 (flow of commit 47fc13e, RTL of 0ab4b80) and
 its sign-off run. Top figures come from run 12 (flow of commit 59c92c5 on
 run 7's tile) and its whole sign-off run. Bench and mutant figures come from
 the landing run of the commit that carries this README. The runs are described
-in `runs/`.
+in `runs/`. Synthesis has changed since (registers keep their RTL names, commit
+d3ef6a9), so `make signoff` from a clean checkout builds netlists that differ
+from the measured ones. The top's GDS was written again from run 12's
+database with the merge fix of commit a557979.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -38,8 +44,8 @@ in `runs/`.
 | Slew of data pins | 320 ps | tile 40 pins at 333 to 353 ps; top 355 pins over at SS, worst 464 ps | runs 7 and 12, sign-off | open |
 | Port buffers | every port buffered | tile: 261 beat inputs unbuffered; top: 8 `scan_out` ports | runs 7 and 12, sign-off | open |
 | Routing layers, top | signals up to M7 | 125,400 um of signal wire on M8 (5% of the total) | run 12 | open |
-| DRC and LVS | clean | tile clean; top LVS passes on the GDS written again (its first GDS put the mirrored tiles off their places), DRC TOPDRC | runs 7 and 12, sign-off | TOPDRCSTATE |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes; top TOPIR | runs 7 and 12, sign-off | TOPIRSTATE |
+| DRC and LVS | clean | tile clean; top LVS passes on the GDS written again (its first GDS put the mirrored tiles off their places); top DRC: 93 M8 spacing markers (M8.S.4 and M8.S.5) in the 740 of 3,700 windows that the deck ran on, all on the signal wires on M8 | runs 7 and 12, sign-off | open at the top |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes; top 16.24% on VSS (at a clock gate in the channel between tiles 0 and 2, cause not found) and 2.36% on VDD | runs 7 and 12, sign-off | open at the top |
 | RTL against the final netlist | proved | tile fails: 84 final and 95 RTL registers have no partner by name, so 1,325 registers are not proved; top passes | runs 7 and 12, sign-off | open at the tile |
 | Gate-level simulation | passes | tile passes; top fails in every test, a tile's contract check fires in the first cycle | runs 7 and 12, sign-off | open at the top |
 | SLVT share | at most 32% | 3.1% over both levels (605,288 cells) | `make check-gating`, run 7 tile and run 12 top | met |
