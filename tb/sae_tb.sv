@@ -759,8 +759,12 @@ module sae_tb;
     foreach (test_name[i]) random_state = random_state * 33 + 32'(test_name[i]);
     if (random_state == 0) random_state = 1;
 
-    // Both resets held past their minimum at power-up
+    // Both resets held past their minimum at power-up. The design's own checks stay
+    // off until the resets have reached every register, because the top's reset
+    // synchronizers start in a random state and can release a tile for a cycle.
+    $assertoff(0, dut);
     repeat (100) @(posedge clk);
+    $asserton(0, dut);
     repeat (4) @(posedge pclk);
     @(negedge clk);
     rst_n <= 1'b1;
