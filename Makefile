@@ -18,17 +18,19 @@ SDC_sae ?= constraints/sae_func.sdc
 TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
 
-# The top reads the tile's views from its final database. TILE_VIEWS_FROM=cts gives
-# views of the tile after its clock tree, so that the top can go ahead while the tile is
-# routed, and place gives those of the placed tile, whose clock pin still drives every
-# sink unbuffered and so serves the top's placement only.
-TILE_VIEWS_FROM ?= final
+# The top is placed, clocked and routed on the tile's views after its clock tree, so
+# that it can go ahead while the tile is routed, and its final stage (extraction, timing
+# and GDS) reads the views of the routed tile. TILE_VIEWS_FROM=place gives the views of
+# the placed tile, whose clock pin still drives every sink unbuffered and so serves the
+# top's placement only; final puts the routed tile's views under every stage.
+TILE_VIEWS_FROM ?= cts
+FINAL_VIEWS := $(TILE)/final_views
 ifeq ($(TILE_VIEWS_FROM),place)
 VIEWS := $(TILE)/abstract
-else ifeq ($(TILE_VIEWS_FROM),cts)
-VIEWS := $(TILE)/abstract_cts
+else ifeq ($(TILE_VIEWS_FROM),final)
+VIEWS := $(FINAL_VIEWS)
 else
-VIEWS := $(TILE)/final_views
+VIEWS := $(TILE)/abstract_cts
 endif
 
 .PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
@@ -96,7 +98,7 @@ $(LIB_DIR)/%.lib:
 
 # $(1) level, $(2) input checkpoint, $(3) script, $(4) corners, $(5) SDC, $(6) log name, $(7) more settings
 define openroad
-	env $(7) BUILD=$(BUILD) TILE_VIEWS_DIR=$(VIEWS) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
+	env $(7) BUILD=$(BUILD) TILE_VIEWS_DIR=$(if $(filter final,$(6)),$(FINAL_VIEWS),$(VIEWS)) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
 	  LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) CORNERS="$(4)" FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	  /usr/bin/time -v -o $(BUILD)/$(1)/$(6).time openroad -no_init -exit $(3) > $(BUILD)/$(1)/$(6).log 2>&1 \
@@ -135,13 +137,13 @@ $(TILE)/place.odb $(TILE)/place.png &: $(TILE)/place.sig
 	$(call picture,$(TILE)/place)
 
 # Views for the top, one corner per session
-$(TILE)/abstract.sig: flow/open.tcl flow/abstract.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/place.odb
+$(TILE)/abstract.sig: flow/open.tcl flow/abstract.tcl flow/lef_outline.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/place.odb
 $(TILE)/abstract/sae_tile.lef $(TILE)/abstract/sae_tile_ss.lib $(TILE)/abstract/sae_tile_ff.lib &: $(TILE)/abstract.sig
 	@mkdir -p $(TILE)/abstract
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_ss,VIEWS=1)
 	$(call openroad,sae_tile,$(TILE)/place.odb,flow/abstract.tcl,ff,$(SDC_sae_tile),abstract_ff,VIEWS=1)
 
-$(TILE)/abstract_cts.sig: flow/open.tcl flow/abstract.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/cts.odb
+$(TILE)/abstract_cts.sig: flow/open.tcl flow/abstract.tcl flow/lef_outline.tcl flow/settings_sae_tile.tcl $(SDC_sae_tile) $(TILE)/cts.odb
 $(TILE)/abstract_cts/sae_tile.lef $(TILE)/abstract_cts/sae_tile_ss.lib $(TILE)/abstract_cts/sae_tile_ff.lib &: $(TILE)/abstract_cts.sig
 	@mkdir -p $(TILE)/abstract_cts
 	$(call openroad,sae_tile,$(TILE)/cts.odb,flow/abstract.tcl,ss,$(SDC_sae_tile),abstract_cts_ss,VIEWS=1 VIEWS_OUT=$(TILE)/abstract_cts CLOCK_TREE=1)
@@ -184,13 +186,15 @@ $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,grt)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))
 
 # The final stage writes the tile's views, one corner per session
+$(TILE)/final.sig: flow/lef_outline.tcl
 $(TILE)/final_views/sae_tile.lef $(TILE)/final_views/sae_tile_ss.lib $(TILE)/final_views/sae_tile_ff.lib: $(TILE)/final.odb
 
 # The project's own checks beyond sign-off
 include scripts/checks.mk
 
 # The top's later stages time the tiles through their views
-$(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig $(TOP)/final.sig: $(TILE_VIEWS)
+$(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
+$(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
 
 # Both levels to GDS, then sign-off of each and the project's own checks. The tile is
 # signed off first, because the top's run reads the tile's report.

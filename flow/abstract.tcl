@@ -1,5 +1,6 @@
 # Abstract views of the placed or clock-tree tile, one corner per session
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/lef_outline.tcl
 
 set corner [lindex $corners 0]
 set views [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "$out/abstract"}]
@@ -15,5 +16,5 @@ estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_outline_lef $views/$level.lef
 }

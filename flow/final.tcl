@@ -140,7 +140,8 @@ if {[llength [glob -nocomplain $::env(LIB_DIR)/*_TT_nldm_*.lib]]} {
 # Views for the level above
 if {$write_views} {
   file mkdir $views
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  source $::env(FLOW_DIR)/lef_outline.tcl
+  write_outline_lef $views/$level.lef
   foreach corner $corners {
     exec env FINAL_VIEW=1 VIEWS=1 CORNERS=$corner IN=$out/final.odb \
       openroad -no_init -exit $::env(FLOW_DIR)/final.tcl > $out/final_view_$corner.log 2>@1
