@@ -36,8 +36,10 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route
-set signal_layers M2-M8
-set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.05 M7 0.05 M8 0.05}
+# M6 and M7 get their whole capacity, since the router asked for it (GRT-0704) in the
+# M7-only trials of run 12
+set signal_layers M2-M7
+set layer_adjustments {M2 0.50 M3 0.40 M4 0.25 M5 0.20 M6 0.0 M7 0.0}
 
 # Detailed routing starts only above these slacks at global route (setup at SS, hold at
 # any corner). The top's first pass routes with setup still failing on clock-gate

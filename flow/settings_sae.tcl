@@ -20,6 +20,10 @@ set strip_share {west 0.30 mux 0.15 east 0.40}
 # power grid
 set rail_strap_pitch 10.8
 set upper_strap_pitch 10.8
+# Over the tiles only M6 carries horizontal wires. Its straps at 0.288 um left three
+# tracks in the gcells they crossed, where the overflow of the M7-only trials of run 12
+# lay (12 of 20 on M6 after 15 rounds). At 0.160 um a strap pair takes five tracks fewer.
+set m6_strap_width 0.160
 set top_strap_pitch 21.6
 
 # placement
@@ -33,10 +37,7 @@ set place_density 0.70
 # pins, with room for the port buffers between them and the edge
 set edge_register_ports {req*}
 set edge_register_gap 6.0
-# Horizontal wires over the tiles have only M6, whose straps leave three tracks in some
-# gcells: the trial route put 316 of its 444 overflows there. M8 takes the long
-# horizontal buses (no overflow in a trial on run 10's tree).
-set top_layer M8
+set top_layer M7
 set layer_adjustment 0.25
 
 # scan: clock port, chain count, first chain index. Core chains 0 to 7 run through
