@@ -5,7 +5,7 @@ set clock_ps 1000
 set logic_vt {LVT SLVT}
 
 # floorplan
-set utilization 0.53
+set utilization 0.54
 set aspect 1.5
 set core_margin 2.16
 set row_channel_max 12.0

@@ -70,3 +70,7 @@ max = 480
 [[goal]]
 figure = "bench_records_per_kcycle"
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 363810              # outline at 53% with the tiles and SRAMs counted whole, 492.5 x 738.7 um

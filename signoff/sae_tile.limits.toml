@@ -22,3 +22,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 18420              # outline at 58% starting utilization, 109.3 x 168.5 um
