@@ -34,7 +34,7 @@ VIEWS := $(TILE)/abstract_cts
 endif
 
 .PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
-	synth-top floorplan-top pdn-top place-top cts-tile grt-tile route-tile final-tile cts-top grt-top route-top final-top \
+	synth-top floorplan-top pdn-top place-top cts-tile grt-tile route-tile eco-tile final-tile cts-top grt-top route-top eco-top final-top \
 	clean-flow FORCE
 
 # Landing checks, as CI runs them
@@ -70,10 +70,12 @@ place-top: $(TOP)/place.odb $(TOP)/place.png
 cts-tile: $(TILE)/cts.odb
 grt-tile: $(TILE)/grt.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.odb
 cts-top: $(TOP)/cts.odb
 grt-top: $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
 clean-flow:
@@ -83,6 +85,10 @@ clean-flow:
 LIBS := $(foreach corner,SS FF,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
 	INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 \
 	SEQ_$(vt)_$(corner)_nldm_220123,$(LIB_DIR)/asap7sc7p5t_$(group).lib)))
+
+# RVT logic, which only the ECO stage's hold swaps use
+LIBS += $(foreach corner,SS FF,$(foreach group,AO_RVT_$(corner)_nldm_211120 INVBUF_RVT_$(corner)_nldm_220122 \
+	OA_RVT_$(corner)_nldm_211120 SIMPLE_RVT_$(corner)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib))
 
 libs: $(LIBS)
 
@@ -98,7 +104,7 @@ $(LIB_DIR)/%.lib:
 
 # $(1) level, $(2) input checkpoint, $(3) script, $(4) corners, $(5) SDC, $(6) log name, $(7) more settings
 define openroad
-	env $(7) BUILD=$(BUILD) TILE_VIEWS_DIR=$(if $(filter final,$(6)),$(FINAL_VIEWS),$(VIEWS)) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
+	env $(7) BUILD=$(BUILD) TILE_VIEWS_DIR=$(if $(filter eco final,$(6)),$(FINAL_VIEWS),$(VIEWS)) LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(2) SDC=$(5) SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
 	  LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) CORNERS="$(4)" FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
 	  /usr/bin/time -v -o $(BUILD)/$(1)/$(6).time openroad -no_init -exit $(3) > $(BUILD)/$(1)/$(6).log 2>&1 \
@@ -183,7 +189,9 @@ endef
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),grt,cts)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,grt)))
-$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,route)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),eco,route)))
+$(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,eco)))
+$(TILE)/eco.odb $(TOP)/eco.odb: | $(LIBS)
 
 # The final stage writes the tile's views, one corner per session
 $(TILE)/final.sig: flow/lef_outline.tcl
@@ -194,7 +202,7 @@ include scripts/checks.mk
 
 # The top's later stages time the tiles through their views
 $(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
-$(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
+$(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
 
 # Both levels to GDS, then sign-off of each and the project's own checks. The tile is
 # signed off first, because the top's run reads the tile's report.

@@ -16,6 +16,11 @@ for vt in LVT SLVT; do
     reads+="read_liberty -ignore_miss_func -ignore_miss_dir -ignore_buses $lib_dir/asap7sc7p5t_$group.lib; "
   done
 done
+# RVT logic comes only from the ECO stage's hold swaps
+for group in AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120; do
+  libs+=("$lib_dir/asap7sc7p5t_$group.lib")
+  reads+="read_liberty -ignore_miss_func -ignore_miss_dir -ignore_buses $lib_dir/asap7sc7p5t_$group.lib; "
+done
 yosys -q -p "$reads write_verilog -noattr $out.functions" > "$out.log" 2>&1 \
   || { tail -5 "$out.log"; echo "cell models failed"; exit 1; }
 

@@ -7,7 +7,7 @@ set views $::env(VIEWS)
 
 # Typical corner, as the sign-off power check uses
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach lib [glob $kit/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_*.lib*] {
+foreach lib [glob $kit/asap7sc7p5t_*_{LVT,SLVT,RVT}_TT_nldm_*.lib*] {
   read_liberty $lib
 }
 read_liberty $kit/fakeram7_64x256.lib

@@ -1,0 +1,158 @@
+# Threshold-voltage swaps on the routed database against extracted parasitics
+# A swap keeps the cell's footprint and pins, so no wire moves and only the GDS changes.
+# Setup misses at SS take SLVT cells on their path and hold misses take RVT ones, each
+# swap kept only if the other check holds.
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/backend_$level.tcl
+set block [ord::get_db_block]
+
+# The swaps are written as a script and applied by a second session to the database
+# as routed, because extraction drops the router's patches from this one
+if {[info exists ::env(ECO_APPLY)]} {
+  source $out/eco_swaps.tcl
+  write_db $out/eco.odb
+  exit
+}
+
+set summary $out/eco_summary.txt
+file delete $summary
+
+# RVT cells, which synthesis leaves out
+foreach corner $corners {
+  set tag [dict get {ss SS ff FF tt TT} $corner]
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty -corner $corner [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_RVT_${tag}_nldm_*.lib]
+  }
+}
+
+# Extracted parasitics, as the final stage makes them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_slacks $summary "routed, extracted"
+
+set eco_margin_ps 3
+set eco_rounds 400
+proc worst_ps {corner type} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
+}
+
+# LVT cells on a path's data part. The pins run from the endpoint back through the
+# launching register into its clock tree, so the walk stops at the first register or
+# macro, which is taken too where launch is set.
+proc path_cells {path_end launch} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master] || [regexp {^(ICG|DHL|DLL|ASYNC)} $master]} {
+      break
+    }
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {$launch && [string match *_ASAP7_75t_L $master]} {
+        lappend cells $inst
+      }
+      break
+    }
+    # The kit's fast RVT Liberty times XOR, XNOR and half adders by other arcs than its
+    # slow one
+    if {[regexp {^(TIE|XOR|XNOR|HA)} $master]} {
+      continue
+    }
+    if {[string match *_ASAP7_75t_L $master] && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc swap {inst flavor} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavor target
+  set cell [get_lib_cells -quiet */$target]
+  if {![llength $cell]} {
+    return ""
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $cell 0]
+  return $master
+}
+
+# Worst failing endpoint not given up yet, or nothing
+proc next_end {type corner} {
+  global eco_margin_ps given_up
+  foreach path_end [find_timing_paths -path_delay $type -scenes $corner -group_path_count 200 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {1e12 * [$path_end slack] >= $eco_margin_ps} {
+      return ""
+    }
+    if {![dict exists $given_up [get_full_name [[$path_end path] pin]]]} {
+      return $path_end
+    }
+  }
+  return ""
+}
+
+# One endpoint: swap cells on its worst path until it meets the margin, keeping a swap
+# only while the other check stays at its floor. Returns 0 when nothing is left to mend.
+proc mend {type corner flavor other_type other_corner} {
+  global eco_margin_ps swaps given_up
+  set path_end [next_end $type $corner]
+  if {$path_end eq ""} {
+    return 0
+  }
+  # Path objects die with the next timing query, so everything is read from it first
+  set endpoint [get_full_name [[$path_end path] pin]]
+  set cells [path_cells $path_end [expr {$flavor eq "SL"}]]
+  set floor [expr {min(0.0, [worst_ps $other_corner $other_type])}]
+  set met 0
+  foreach inst $cells {
+    set old [swap $inst $flavor]
+    if {$old eq ""} {
+      continue
+    }
+    if {[worst_ps $other_corner $other_type] < $floor} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+      continue
+    }
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    set now [find_timing_paths -path_delay $type -scenes $corner -to [sta::find_pin $endpoint] -endpoint_path_count 1]
+    if {[llength $now] && 1e12 * [[lindex $now 0] slack] >= $eco_margin_ps} {
+      set met 1
+      break
+    }
+  }
+  if {!$met} {
+    dict set given_up $endpoint 1
+  }
+  return 1
+}
+
+# Setup at SS against hold at FF, then hold at each corner against setup at SS
+set swaps {}
+set given_up {}
+for {set round 0} {$round < $eco_rounds && [mend max ss SL min ff]} {incr round} {}
+foreach corner $corners {
+  set given_up {}
+  for {set round 0} {$round < $eco_rounds && [mend min $corner R max ss]} {incr round} {}
+}
+
+set file [open $out/eco_swaps.tcl w]
+puts $file "# Vt swaps of the ECO stage, applied to the routed database"
+puts $file "set db \[ord::get_db\]"
+foreach entry $swaps {
+  lassign $entry name master
+  puts $file "\[\$block findInst {$name}\] swapMaster \[\$db findMaster $master\]"
+}
+close $file
+report_slacks $summary "after [llength $swaps] swaps, [dict size $given_up] hold endpoints of the last corner left"
+tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -violators}
+
+exec env ECO_APPLY=1 openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $out/eco_apply.log 2>@1
