@@ -191,14 +191,16 @@ $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),grt,cts)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),route,grt)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),eco,route)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,eco)))
-$(TILE)/eco.odb $(TOP)/eco.odb: | $(LIBS)
+$(TILE)/eco.odb $(TOP)/eco.odb $(TILE)/final.odb $(TOP)/final.odb: | $(LIBS)
+$(TILE)/eco.sig $(TOP)/eco.sig $(TILE)/final.sig $(TOP)/final.sig: flow/rvt.tcl
 
 # The final stage writes the tile's views, one corner per session
 $(TILE)/final.sig: flow/lef_outline.tcl
 $(TILE)/final_views/sae_tile.lef $(TILE)/final_views/sae_tile_ss.lib $(TILE)/final_views/sae_tile_ff.lib: $(TILE)/final.odb
 
-# The project's own checks beyond sign-off
+# The project's own checks beyond sign-off, and the hand-off views
 include scripts/checks.mk
+include scripts/views.mk
 
 # The top's later stages time the tiles through their views
 $(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
@@ -214,5 +216,6 @@ signoff:
 	signoff run signoff/sae_tile.toml --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) final-top THREADS=$(THREADS) || exit 1; \
 	signoff run signoff/sae.toml --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) -k checks check-timing || status=1; \
 	exit $$status

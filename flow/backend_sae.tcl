@@ -18,6 +18,12 @@ set trim_register_delay 1
 set delay_step_ps 25
 set clock_target_ps 530
 
+# The builder balanced the gated branches against each other with 83 delay buffers in
+# run 12 and 100 in run 14, where one of them stood where no row was within reach and
+# legalization failed (DPL-0036). The top's registers then sat late (mean 762 ps), so
+# the branches go unbalanced by delay buffers and repair sees the skew.
+set clock_tree_args {-delay_buffer_derate 0}
+
 # SRAMs that share a clock net with registers are hung on the register tree after it is built
 set sram_masters {fakeram7_64x256}
 

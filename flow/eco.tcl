@@ -17,13 +17,7 @@ if {[info exists ::env(ECO_APPLY)]} {
 set summary $out/eco_summary.txt
 file delete $summary
 
-# RVT cells, which synthesis leaves out
-foreach corner $corners {
-  set tag [dict get {ss SS ff FF tt TT} $corner]
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty -corner $corner [glob $::env(LIB_DIR)/asap7sc7p5t_${group}_RVT_${tag}_nldm_*.lib]
-  }
-}
+source $::env(FLOW_DIR)/rvt.tcl
 
 # Extracted parasitics, as the final stage makes them
 define_process_corner -ext_model_index 0 X

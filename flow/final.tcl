@@ -1,5 +1,6 @@
 # Extraction, final timing and the hand-off files
 source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/rvt.tcl
 source $::env(FLOW_DIR)/backend_$level.tcl
 set block [ord::get_db_block]
 set views $out/final_views
