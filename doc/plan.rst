@@ -390,28 +390,44 @@ Insertion delay
 The insertion delay from the ``clk`` pin to every flop and SRAM clock pin must
 be at most 590 ps, with skew within 100 ps, counted flat across both levels.
 We budget by arrival rather than by level, and each sink must land between
-490 and 590 ps:
+490 and 590 ps at SS. The budget below is set by segment, from the figures of
+runs 7 and 12 (extracted, SS):
 
 .. list-table::
    :header-rows: 1
 
-   * - Sinks
-     - Path
-     - Arrival
-   * - Tile clock pins
-     - Top trunk
-     - About 330 ps
-   * - Tile flops
-     - Trunk, then the tile tree through its gates (about 200 ps)
-     - About 530 ps
-   * - Top flops and SRAM clock pins
-     - Trunk and the SRAM clock gates, delayed to the tiles' arrival
-     - About 530 ps
-   * - Port registers, east and west
-     - Trunk, at the mean arrival
-     - About 530 ps
+   * - Segment
+     - Run 7 and 12
+     - Budget
+   * - ``clk`` pin to the tile clock pins (top trunk)
+     - 389 to 436 ps, seven BUFx24 stages about 105 um apart
+     - At most 230 ps, spread 20 ps
+   * - Tile clock pin to tile flops (tile tree)
+     - 232 to 339 ps, spread 107 ps
+     - 270 to 340 ps, spread 70 ps
+   * - ``clk`` pin to the top's flops, by region
+     - 191 to 838 ps, 48 gates each reaching flops over the whole die
+     - 500 to 570 ps
+   * - ``clk`` pin to the SRAM clock pins
+     - On the top's register leaves
+     - Inside the window of the flops beside them
+   * - ``clk`` pin to the port registers
+     - Up to 144 ps from their mean
+     - Within 50 ps of the mean
 
-The 530 ps target sits 60 ps under the cap and 40 ps over the floor, which is
+The top's trunk is where the time goes. Each stage of run 12 took about 55 ps,
+half of it in the wire, and the pin of a tile row was reached through seven of
+them. A trunk of four stages on M7 with double width and spacing, placed by a
+script that finds the tile pins by query, should fit in 230 ps (an estimate
+from run 12's stage delays, not yet measured). The tile tree then
+adds 270 to 340 ps, so tile flops land between 500 and 570 ps. The top's
+clock gates are cloned by region, one copy for each tile row and strip, and
+each copy stands at its registers, so that no gated branch crosses the die.
+The top's registers then sit in the same window as the tile flops. The spread
+that is left (70 ps) is the tile tree's, which must come down from 107 ps by
+balancing its gated branches against its free ones.
+
+The 530 ps mean sits 60 ps under the cap and 40 ps over the floor, which is
 the room for corner and placement spread. The controllers run their trees
 at 590 ps, so our port registers clock about 60 ps ahead of theirs, inside the
 100 ps that the skew target allows. ``reqN_credit`` is registered at the east
