@@ -18,11 +18,9 @@ set trim_register_delay 1
 set delay_step_ps 25
 set clock_target_ps 530
 
-# The builder balanced the gated branches against each other with 83 delay buffers in
-# run 12 and 100 in run 14, where one of them stood where no row was within reach and
-# legalization failed (DPL-0036). The top's registers then sat late (mean 762 ps), so
-# the branches go unbalanced by delay buffers and repair sees the skew.
-set clock_tree_args {-delay_buffer_derate 0}
+# The builder inserted 100 delay buffers to balance the gated branches in run 14, one of
+# them where no row stood within the legalizer's default reach of 27 um (DPL-0036)
+set clock_place_args {-max_displacement {200 100}}
 
 # SRAMs that share a clock net with registers are hung on the register tree after it is built
 set sram_masters {fakeram7_64x256}

@@ -112,6 +112,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# Legalization after the tree. Where the builder's buffers may stand far from any row,
+# clock_place_args widens the reach.
+if {![info exists clock_place_args]} {
+  set clock_place_args {}
+}
+
 # Tree
 # The builder counts the clock gates as macro sinks, so they get clustering limits of their own
 repair_clock_inverters
@@ -267,7 +273,7 @@ foreach item [clock_net_slews] {
 }
 puts "clock nets split: $split"
 
-detailed_placement
+detailed_placement {*}$clock_place_args
 estimate_parasitics -placement
 
 # Propagated clocks from here on. The SDC counts its port budgets from the register
@@ -444,7 +450,7 @@ if {[llength $tile_iterms]} {
   }
   set trunk_net [trunk_inst clk_trunk_port {*}$port_xy $port_net]
   trunk_tree $tile_iterms $trunk_net $port_xy clk_trunk_t
-  detailed_placement
+  detailed_placement {*}$clock_place_args
   estimate_parasitics -placement
 
   set tile_pins [lmap iterm $tile_iterms {sta::find_pin [$iterm getName]}]
@@ -480,7 +486,7 @@ if {[llength $tile_iterms]} {
   puts $report [format "  top: %d delay steps on the register root, %d on the tile trunk; registers %.1f ps, tile clock pins %.1f to %.1f ps (mean %.1f) at SS" \
     [expr {$step - $trunk_steps}] $trunk_steps $registers [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $tiles]
   close $report
-  detailed_placement
+  detailed_placement {*}$clock_place_args
   estimate_parasitics -placement
 }
 
@@ -491,7 +497,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+detailed_placement {*}$clock_place_args
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_pins $summary "after repair"
