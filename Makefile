@@ -213,9 +213,9 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) final-tile THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/sae_tile.toml --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/sae_tile.toml -D flow=$(BUILD) --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) final-top THREADS=$(THREADS) || exit 1; \
-	signoff run signoff/sae.toml --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/sae.toml -D flow=$(BUILD) --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k checks check-timing || status=1; \
 	exit $$status

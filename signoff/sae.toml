@@ -1,13 +1,18 @@
 # Urtite-SAE top level
 include = "signoff/sae.limits.toml"
 design = "design.json"
+
 # The top's layout holds eight tiles and 24 SRAMs, so every tool gets three times its time-out
 patience = 3
 
+# The build whose databases are signed off (signoff run ... -D flow=build/other)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/sae/synth.v"
-odb = "build/flow/sae/final.odb"
-gds = "build/flow/sae/final.gds"
+synth = "$flow/sae/synth.v"
+odb = "$flow/sae/final.odb"
+gds = "$flow/sae/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +30,9 @@ model = ["tb/fakeram7_64x256.sv"]
 # typical one, and the SDC derates the tile by 10% like any typical-only view.
 [[macro]]
 name = "sae_tile"
-lef = "build/flow/sae_tile/final_views/sae_tile.lef"
-gds = "build/flow/sae_tile/final.gds"
-lib = { slow = "build/flow/sae_tile/final_views/sae_tile_ss.lib", typical = "build/flow/sae_tile/final_views/sae_tile_ss.lib", fast = "build/flow/sae_tile/final_views/sae_tile_ff.lib" }
+lef = "$flow/sae_tile/final_views/sae_tile.lef"
+gds = "$flow/sae_tile/final.gds"
+lib = { slow = "$flow/sae_tile/final_views/sae_tile_ss.lib", typical = "$flow/sae_tile/final_views/sae_tile_ss.lib", fast = "$flow/sae_tile/final_views/sae_tile_ff.lib" }
 report = "build/signoff/sae_tile/report.json"
 
 [[allow]]

@@ -2,10 +2,14 @@
 include = "signoff/sae_tile.limits.toml"
 design = "designs/sae_tile.json"
 
+# The build whose databases are signed off (signoff run ... -D flow=build/other)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/sae_tile/synth.v"
-odb = "build/flow/sae_tile/final.odb"
-gds = "build/flow/sae_tile/final.gds"
+synth = "$flow/sae_tile/synth.v"
+odb = "$flow/sae_tile/final.odb"
+gds = "$flow/sae_tile/final.gds"
 
 [[mode]]
 name = "func"
