@@ -43,3 +43,4 @@ after routing and agree with its sign-off run; its DRC figure is the router's
 .. include:: tile-port-buffers.rst
 .. include:: top-first-route.rst
 .. include:: tile-register-names.rst
+.. include:: power-breakdown.rst
