@@ -21,7 +21,7 @@ Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   O
 10     sae       clock tree          b010fc4      -570.3  -13,820    -5.3      n/a       n/a    n/a           `top-first-tree`_
 11     sae_tile  detailed route      fa2fbef      n/a     n/a        n/a       0         2,038  n/a           `top-first-route`_
 12     sae       GDS, sign-off       59c92c5      -103.9  -266.7     -38.1     0         0      194,501       `top-first-route`_
-13     sae_tile  global route        d3ef6a9      -5.8    -5.8       -3.7      0         n/a    n/a           `tile-register-names`_
+13     sae_tile  GDS, sign-off       d3ef6a9      +3.2    0          +2.5      0         0      11,806        `tile-eco`_
 =====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -31,7 +31,9 @@ agree with its sign-off run; DRC is the sign-off drc check. Run 8's overflow
 is the trial global route after placement. Run 11's DRC figure is the router's
 count when the run was ended. Run 12's figures are from extracted parasitics
 after routing and agree with its sign-off run; its DRC figure is the router's
-(sign-off drc: see the record).
+(sign-off drc: see the record). Run 13's figures are from its sign-off run,
+after the ECO stage; its flow is that of d3ef6a9 to global route and of
+47c51ef from the ECO stage on.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -44,3 +46,4 @@ after routing and agree with its sign-off run; its DRC figure is the router's
 .. include:: top-first-route.rst
 .. include:: tile-register-names.rst
 .. include:: power-breakdown.rst
+.. include:: tile-eco.rst
