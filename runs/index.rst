@@ -47,3 +47,4 @@ after the ECO stage; its flow is that of d3ef6a9 to global route and of
 .. include:: tile-register-names.rst
 .. include:: power-breakdown.rst
 .. include:: tile-eco.rst
+.. include:: reset-review.rst
