@@ -6,23 +6,23 @@ Each row is one run of a level at full size and 1.0 GHz. Timing is at SS with
 parasitics with ideal clocks at placement, global-route parasitics after it).
 Records of the runs that decided something follow the table.
 
-=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
-Run    Level     Stage reached       Commit       WNS ps  TNS ps     Hold ps   Overflow  DRC    Area um2      Record
-=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
-1      sae_tile  placement           6e0f0e0      +29.2   0          n/a       0         n/a    10,792        `tile-first-placement`_
-2      sae       placement           1fde659      -223.6  -5,441     n/a       n/a       n/a    192,418       `top-first-placement`_
-3      sae       placement           6e0f0e0      +75.6   0          n/a       3,951     n/a    193,839       `top-first-placement`_
-4      sae_tile  detailed route      6e0f0e0      -43.3   -179.5     +9.7      0         12,100 n/a           `tile-first-route`_
-5      sae_tile  placement           789e42f      +20.7   0          n/a       0         n/a    n/a           `top-pin-order`_
-6      sae       placement           789e42f      +14.2   0          n/a       704       n/a    n/a           `top-pin-order`_
-7      sae_tile  GDS, sign-off       47fc13e      -5.1    -5.1       +4.7      0         0      11,597        `tile-scan-groups`_
-8      sae       clock tree          220029b      -382.9  -1,930     +4.9      444       n/a    n/a           `top-first-tree`_
-9      sae_tile  global route        fa2fbef      -11.0   -11.0      +7.2      0         n/a    n/a           `tile-port-buffers`_
-10     sae       clock tree          b010fc4      -570.3  -13,820    -5.3      n/a       n/a    n/a           `top-first-tree`_
-11     sae_tile  detailed route      fa2fbef      n/a     n/a        n/a       0         2,038  n/a           `top-first-route`_
-12     sae       GDS, sign-off       59c92c5      -103.9  -266.7     -38.1     0         0      194,501       `top-first-route`_
-13     sae_tile  GDS, sign-off       d3ef6a9      +3.2    0          +2.5      0         0      11,806        `tile-eco`_
-=====  ========  ==================  ===========  ======  =========  ========  ========  =====  ============  ============================
+=====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
+Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DRC     Area um2  Record
+=====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
+1      sae_tile  placement       6e0f0e0  +29.2   0        n/a      0         n/a     10,792    `tile-first-placement`_
+2      sae       placement       1fde659  -223.6  -5,441   n/a      n/a       n/a     192,418   `top-first-placement`_
+3      sae       placement       6e0f0e0  +75.6   0        n/a      3,951     n/a     193,839   `top-first-placement`_
+4      sae_tile  detailed route  6e0f0e0  -43.3   -179.5   +9.7     0         12,100  n/a       `tile-first-route`_
+5      sae_tile  placement       789e42f  +20.7   0        n/a      0         n/a     n/a       `top-pin-order`_
+6      sae       placement       789e42f  +14.2   0        n/a      704       n/a     n/a       `top-pin-order`_
+7      sae_tile  GDS, sign-off   47fc13e  -5.1    -5.1     +4.7     0         0       11,597    `tile-scan-groups`_
+8      sae       clock tree      220029b  -382.9  -1,930   +4.9     444       n/a     n/a       `top-first-tree`_
+9      sae_tile  global route    fa2fbef  -11.0   -11.0    +7.2     0         n/a     n/a       `tile-port-buffers`_
+10     sae       clock tree      b010fc4  -570.3  -13,820  -5.3     n/a       n/a     n/a       `top-first-tree`_
+11     sae_tile  detailed route  fa2fbef  n/a     n/a      n/a      0         2,038   n/a       `top-first-route`_
+12     sae       GDS, sign-off   59c92c5  -103.9  -266.7   -38.1    0         0       194,501   `top-first-route`_
+13     sae_tile  GDS, sign-off   d3ef6a9  +3.2    0        +2.5     0         0       11,806    `tile-eco`_
+=====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
 SRAMs). Hold is the worst of SS and FF. n/a means the stage did not produce

@@ -22,15 +22,15 @@ The beat and request pins are now interleaved along the whole north edge in
 proportion to their counts. The tile and the top were placed again from the
 same netlists:
 
-===========================================  ===========  ==========
-Figure                                       Old order    Interleaved
-===========================================  ===========  ==========
-Tile WNS at placement (SS, ideal clocks)     +29.2 ps     +20.7 ps
-Top WNS at placement                         +75.6 ps     +14.2 ps
-Top trial global route overflow              3,951        704
-of which M6                                  3,051        467
-Top wire length                              2,850,975 um 2,733,412 um
-===========================================  ===========  ==========
+===========================================  ============  ============
+Figure                                       Old order     Interleaved
+===========================================  ============  ============
+Tile WNS at placement (SS, ideal clocks)     +29.2 ps      +20.7 ps
+Top WNS at placement                         +75.6 ps      +14.2 ps
+Top trial global route overflow              3,951         704
+of which M6                                  3,051         467
+Top wire length                              2,850,975 um  2,733,412 um
+===========================================  ============  ============
 
 The top's new worst path runs inside the feeder, from the select register to
 a per-tile keep mask, so it does not cross a tile pin. Some overflow remains
