@@ -48,3 +48,4 @@ after the ECO stage; its flow is that of d3ef6a9 to global route and of
 .. include:: power-breakdown.rst
 .. include:: tile-eco.rst
 .. include:: reset-review.rst
+.. include:: flat-hold.rst
