@@ -31,7 +31,16 @@ read_sdc $::env(SDC)
 report_slacks $summary "routed, extracted"
 
 set eco_margin_ps 3
-set eco_rounds 400
+if {![info exists eco_rounds]} {
+  set eco_rounds 400
+}
+
+# Each round times the design again, which at the top takes seconds, so the stage
+# stops mending after eco_minutes and reports what is left
+if {![info exists eco_minutes]} {
+  set eco_minutes 30
+}
+set eco_deadline [expr {[clock seconds] + 60 * $eco_minutes}]
 proc worst_ps {corner type} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
 }
@@ -132,11 +141,12 @@ proc mend {type corner flavor other_type other_corner} {
 # Setup at SS against hold at FF, then hold at each corner against setup at SS
 set swaps {}
 set given_up {}
-for {set round 0} {$round < $eco_rounds && [mend max ss SL min ff]} {incr round} {}
+for {set round 0} {$round < $eco_rounds && [clock seconds] < $eco_deadline && [mend max ss SL min ff]} {incr round} {}
 foreach corner $corners {
   set given_up {}
-  for {set round 0} {$round < $eco_rounds && [mend min $corner R max ss]} {incr round} {}
+  for {set round 0} {$round < $eco_rounds && [clock seconds] < $eco_deadline && [mend min $corner R max ss]} {incr round} {}
 }
+set timed_out [expr {[clock seconds] >= $eco_deadline}]
 
 set file [open $out/eco_swaps.tcl w]
 puts $file "# Vt swaps of the ECO stage, applied to the routed database"
@@ -146,7 +156,8 @@ foreach entry $swaps {
   puts $file "\[\$block findInst {$name}\] swapMaster \[\$db findMaster $master\]"
 }
 close $file
-report_slacks $summary "after [llength $swaps] swaps, [dict size $given_up] hold endpoints of the last corner left"
+set stop [expr {$timed_out ? ", stopped after $eco_minutes min" : ""}]
+report_slacks $summary "after [llength $swaps] swaps, [dict size $given_up] hold endpoints of the last corner left$stop"
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
 exec env ECO_APPLY=1 openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $out/eco_apply.log 2>@1
