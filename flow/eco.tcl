@@ -38,7 +38,7 @@ if {![info exists eco_rounds]} {
 # Each round times the design again, which at the top takes seconds, so the stage
 # stops mending after eco_minutes and reports what is left
 if {![info exists eco_minutes]} {
-  set eco_minutes 30
+  set eco_minutes 15
 }
 set eco_deadline [expr {[clock seconds] + 60 * $eco_minutes}]
 proc worst_ps {corner type} {
