@@ -11,60 +11,59 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 ![Top level after routing: four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-The design is **not signed off**. Both levels are built by make through
-routing, extraction and GDS, and each has had a whole sign-off run: the tile
-in run 7 and the top in run 12. Both fail (below). The top's second run
-failed on drc, on levels (the tile's run fails) and on a pending row that
-its lvs no longer needed, and left gatesim, routing, ir, slack, clocks and
-electrical open on their pending rows. The top's first route
-uses M8 for 5% of its signal wire, which the specification keeps for power,
-and its own clock tree arrives far later than the flat budget allows. The RTL
-is frozen (see RTL freeze).
+The design is **not signed off**. The tile's run 13 ends SIGNOFF OPEN: 24
+checks pass and three fail on their pending rows (data slew on one net, clock
+slew at TT on one pin, and the outline 0.4% over its goal). The top's run 14
+routes to M7 as the specification asks; its figures below are from global
+routing until its detailed route and sign-off are recorded. The top's last
+whole sign-off run is run 12's, on run 7's tile. The RTL is frozen (see RTL
+freeze).
 
 ## Targets and results
 
-Tile figures come from run 7 (flow of commit 47fc13e, RTL of 0ab4b80) and
-its sign-off run. Top figures come from run 12 (flow of commit 59c92c5 on
-run 7's tile) and its whole sign-off run. Bench and mutant figures come from
-the landing run of the commit that carries this README. The runs are described
-in `runs/`. Synthesis has changed since (registers keep their RTL names, commit
-d3ef6a9), so `make signoff` from a clean checkout builds netlists that differ
-from the measured ones. The top's GDS was written again from run 12's
-database with the merge fix of commit a557979.
+Tile figures come from run 13 (commit d3ef6a9 to global route, the ECO and
+final stages of commit 47c51ef) and its sign-off run. Top figures marked run 14
+come from the top of commits 28e3b02 and b2e5c39 on run 13's tile; those
+marked run 12 come from the top of commit 59c92c5 on run 7's tile and its
+sign-off run. Bench and mutant figures come from the landing run of the commit
+that carries this README. The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, tile | met | -5.1 ps on one clock-gate enable (`_106432_/ENA`), all other 33,628 endpoints met | run 7, sign-off | open |
-| Hold at SS and FF, tile | met | +4.7 ps (FF), +15.1 ps (SS), extracted | run 7, sign-off | met |
-| Setup at SS with 5% OCV, top | met | -103.9 ps on a clock-gate enable (`select[1]` to `_55790_/ENA`), 5 of 23,014 endpoints miss; TT -8.5 ps | run 12, sign-off | open |
-| Hold, top | met | -38.1 ps at FF (146 endpoints), -17.0 ps at SS (49, tile `fill_data` into SRAM `wd_in`) | run 12, sign-off | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 822.2 ps and 336.1 ps flat: tile flops 621 to 772 ps, top flops 486 to 822 ps at SS (`make check-clock`, run 7 tile in run 12 top, both extracted) | runs 7 and 12 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile passes; top 186.3 ps at TT on 21 of 6,231 clock pins | runs 7 and 12, sign-off | open at the top |
-| Port skew, top | 50 ps from the mean arrival | 144.1 ps at SS (30 of 2,694 port registers over) | run 12, sign-off | open |
-| Slew of data pins | 320 ps | tile 40 pins at 333 to 353 ps; top 355 pins over at SS, worst 464 ps | runs 7 and 12, sign-off | open |
-| Port buffers | every port buffered | tile: 261 beat inputs unbuffered; top: 8 `scan_out` ports | runs 7 and 12, sign-off | open |
-| Routing layers, top | signals up to M7 | 125,400 um of signal wire on M8 (5% of the total) | run 12 | open |
-| DRC and LVS | clean | tile clean; top LVS passes on the GDS written again (its first GDS put the mirrored tiles off their places); top DRC: 93 M8 spacing markers (M8.S.4 and M8.S.5) in the 740 of 3,700 windows that the deck ran on, all on the signal wires on M8 | runs 7 and 12, sign-off | open at the top |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile passes; top 16.24% on VSS (at a clock gate in the channel between tiles 0 and 2, cause not found) and 2.36% on VDD | runs 7 and 12, sign-off | open at the top |
-| RTL against the final netlist | proved | tile fails: 84 final and 95 RTL registers have no partner by name, so 1,325 registers are not proved; top passes | runs 7 and 12, sign-off | open at the tile |
-| Gate-level simulation | passes | tile passes; top fails in every test, a tile's contract check fires in the first cycle | runs 7 and 12, sign-off | open at the top |
+| Setup at SS with 5% OCV, tile | met | +3.2 ps after six SLVT swaps of the ECO stage (-5.3 ps routed) | run 13, sign-off | met |
+| Hold at SS and FF, tile | met | +2.5 ps (FF), +23.1 ps (SS), extracted | run 13, sign-off | met |
+| Setup at SS with 5% OCV, top | met | -261.3 ps at global route after repair (run 14); -103.9 ps extracted in run 12 on a clock-gate enable | runs 14 and 12 | open |
+| Hold, top | met | -22.4 ps at FF at global route after repair (run 14); -38.1 ps at FF, -17.0 ps at SS in run 12's sign-off | runs 14 and 12 | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 822.2 ps and 336.1 ps flat (`make check-clock`, run 7 tile in run 12 top); the tile alone spreads 139 ps at SS (run 13) | runs 7, 12, 13 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 66.2 ps on 1 of 16,703 pins (run 13); top 186.3 ps at TT on 21 of 6,231 (run 12) | runs 13 and 12, sign-off | open |
+| Port skew | 50 ps from the mean arrival | tile 35.6 ps (run 13); top 144.1 ps at SS (run 12) | sign-off | open at the top |
+| Slew of data pins | 320 ps | tile 46 pins on one BUFx5 net of 59 loads, 358 ps at SS (run 13); top 355 pins, worst 464 ps (run 12) | sign-off | open |
+| Port buffers | every port buffered | tile passes (run 13); top: 8 `scan_out` ports (run 12) | sign-off | open at the top |
+| Routing layers, top | signals up to M7 | run 14 routes to M7: global route without overflow after 11 extra rounds (run 12 put 125,400 um on M8) | run 14 | met at global route |
+| DRC and LVS | clean | tile clean (run 13, 38 of 187 windows); top: 93 M8 spacing markers in run 12, all on its M8 signal wires | runs 13 and 12, sign-off | open at the top |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27% (run 13); top 16.24% on VSS in run 12, traced to rows beside the macros without rail vias, fixed in run 14's grid | runs 13 and 12, sign-off | open at the top |
+| RTL against the final netlist | proved | tile passes (run 13); top passes (run 12) | sign-off | met |
+| Gate-level simulation | passes | tile passes (run 13); top passes its 20 items on run 12 with the bench that keeps the design's checks off during power-up reset | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,487 um2 (run 13); top 363,805 um2 (run 14) | sign-off, floorplan | open at the tile |
 | SLVT share | at most 32% | 3.1% over both levels (605,288 cells) | `make check-gating`, run 7 tile and run 12 top | met |
 | Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating`, runs 7 and 12 | met |
 | Idle power | at most 15% of full load | 14.9% of 146.9 mW (21.9 mW) | `make check-power`, run 7 tile and run 12 top, extracted | met, by 0.1 point |
 | Quarter-load power | at most 40% of full load | 47.2% (69.3 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
-| Coverage, lines and branches | at least 90% | passed at both levels | runs 7 and 12 sign-off, landing run | met |
-| Mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 17 of 20; tile 27 of 30 (+1 equivalent) and 16 of 20 | landing run; tile also run 7 sign-off | met |
-| Row channels | at most 12 um | 10.80 um each | floorplan check, run 12 | met |
-| Cells | about 225,000 planned | 551,070 at synthesis (tile 64,114) | synthesis | planned size corrected in the plan |
+| Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 13) | sign-off, landing run | met |
+| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 13); top 26 of 30 and 17 of 20 (landing run) | sign-off, landing run | met |
+| Row channels | at most 12 um | 10.80 um each | floorplan check, runs 12 and 14 | met |
+| Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
 their extracted parasitics (run 7's tile, run 12's top), with the bench's
-activity. Almost all of the idle power is the part of the tile's clock tree
-above the clock gates (an earlier probe of run 4's tile). Flat hold misses
-by far more than sign-off reads through the tile's views (-17.0 ps at SS on
-the same paths); the gap is not explained yet.
+activity. The breakdown by unit and class (`runs/`, power by unit) puts 71.6%
+of idle power in the clock tree above the gates and finds 50 untrimmed delay
+buffers ahead of each tile's ungated registers. Flat timing (`make
+check-timing`, fixed in this pass) reads hold -34.6 ps at SS where the views
+read -17.0 ps; the views are about 17 ps too kind, and a tighter early derate
+on them waits for the next top run.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -74,14 +73,17 @@ Open items stand in `signoff/pending` with their figures.
 
 | Level | Outline | Utilization | Cells | Flops |
 |---|---|---|---|---|
-| `sae_tile` | 109.3 x 168.5 um | 57.8% at floorplan, 65% routed | 69,812 routed, without fillers | 16,701 |
-| `sae` | 492.5 x 738.7 um | 54% routed, tiles and SRAMs at full area | 93,975 own routed, without fillers, 8 tiles, 24 SRAMs | 6,231 own |
+| `sae_tile` | 109.7 x 168.5 um (run 13) | 66.7% routed | 68,729 placed cells | 16,703 |
+| `sae` | 492.5 x 738.7 um (run 14) | 52.9% at floorplan, tiles and SRAMs at full area | 94,212 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
+
+The pictures are of run 7's tile and run 12's top.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0ab4b80, whose RTL the tile's routed database of
-run 7 was built from. Later RTL changes need a reason from a report, a review
-or a failing test, and are listed in `runs/`.
+The RTL is frozen at commit 0ab4b80, whose RTL the tile's routed databases of
+runs 7 and 13 were built from. Later RTL changes need a reason from a report,
+a review or a failing test, and are listed in `runs/`. None has been made; the
+gate-level failure at the top was cured in the bench (`runs/`, reset review).
 
 ## Building and testing
 
@@ -96,14 +98,20 @@ test` and every sign-off target.
 | `make test` | The landing checks: bench, coverage and mutants at both levels, the tile through placement with its floorplan and scan targets, and early sign-off of both levels. About 20 minutes |
 | `make signoff` | Both levels to GDS, a whole `signoff run` of the tile and then of the top, and the project checks below. Several hours |
 | `make place` | Both levels through placement (`make tile`, `make top` for one) |
-| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile` | One stage of the tile; the same with `-top` |
+| `make synth-tile`, `floorplan-tile`, `pdn-tile`, `place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `eco-tile`, `final-tile` | One stage of the tile; the same with `-top` |
+| `make views` | The hand-off views of both levels (below) |
 | `make check-floorplan-tile`, `check-floorplan-top` | Floorplan and scan targets of a placed level |
 | `make checks` | The project checks below, each also with a `-negative` target that feeds it a bad input |
 
-The top reads the tile's final views. `TILE_VIEWS_FROM=cts` lets it read views
-of the tile after its tree instead, so that the top can go ahead while the
-tile routes. Stages rerun when the content of their inputs changes. Outputs
-go to `build/`.
+The top is placed, clocked and routed on the tile's views after its clock
+tree, so that it can go ahead while the tile routes, and its ECO and final
+stages read the routed tile's views. Both views obstruct the tile's whole
+outline, so the two LEFs are the same. `TILE_VIEWS_FROM=final` puts the
+routed tile's views under every stage of the top. The ECO stage moves cells of
+failing paths between threshold voltages on the routed database (SLVT for
+setup, RVT for hold), which changes no wire. Stages rerun when the content of
+their inputs changes. Outputs go to `build/`; the sign-off configurations take
+the build folder as `-D flow=FOLDER`.
 
 The project's own checks cover what `signoff` does not:
 
@@ -115,10 +123,38 @@ The project's own checks cover what `signoff` does not:
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 822.2 ps and 336.1 ps (run 7 tile in run 12 top, both extracted) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -185.1 ps (SS, func) and -144.9 ps (FF, func) on tile `fill_data` into SRAM `wd_in` (run 7 tile and run 12 top) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -34.6 ps (SS, func) and -38.1 ps (FF) (run 7 tile and run 12 top, with the check's SPEF fix of commit 7bd69fd) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
+
+## Hand-off views
+
+`make views` writes the views that chip integration takes from the final
+database of each level into `build/views/sae_tile/` and `build/views/sae/`.
+It rebuilds a view when the content of its inputs changes, and fails if any
+view is missing, empty or not in its format. `make signoff` builds them too.
+
+| File | Contents |
+|---|---|
+| `LEVEL.gds` | Layout from the final stage |
+| `LEVEL.lef` | Abstract with the whole outline obstructed |
+| `LEVEL.v`, `LEVEL_pg.v` | Netlist without supply pins, taps, fillers and decaps; and with supply pins and every instance |
+| `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, each written in a session with only its corner loaded |
+| `LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` | The final stage's extraction; ASAP7 has one set of rules, so the three files are the same |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | Each mode's constraints as sign-off reads them, resolved on the built tree |
+
+The top's views read the tile's views of the same corner. `VIEWS_OUT` and
+`VIEWS_FROM` move the output and the build that is read. The views were
+built from run 7's tile and run 12's top; the tile's ss and ff Liberty equal
+the final stage's. The top's Liberty still counts the clock port's driving
+cell into every arc (about 28 ps), because the top's SDC sets it in every
+session; that is listed. Neither level is signed off, so neither are its views.
+
+## Release 1.0
+
+Release 1.0 is not made. Neither level passes sign-off: the open items and
+their figures stand in the table above and in `signoff/pending`.
 
 ## Repository
 
