@@ -141,7 +141,9 @@ proc mend {type corner flavor other_type other_corner} {
 # Setup at SS against hold at FF, then hold at each corner against setup at SS
 set swaps {}
 set given_up {}
-for {set round 0} {$round < $eco_rounds && [clock seconds] < $eco_deadline && [mend max ss SL min ff]} {incr round} {}
+# Setup gets half of the time, so that hold, which swaps can mend more often, gets its turn
+set setup_deadline [expr {[clock seconds] + 30 * $eco_minutes}]
+for {set round 0} {$round < $eco_rounds && [clock seconds] < $setup_deadline && [mend max ss SL min ff]} {incr round} {}
 foreach corner $corners {
   set given_up {}
   for {set round 0} {$round < $eco_rounds && [clock seconds] < $eco_deadline && [mend min $corner R max ss]} {incr round} {}
