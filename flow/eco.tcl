@@ -144,6 +144,7 @@ set given_up {}
 # Setup gets half of the time, so that hold, which swaps can mend more often, gets its turn
 set setup_deadline [expr {[clock seconds] + 30 * $eco_minutes}]
 for {set round 0} {$round < $eco_rounds && [clock seconds] < $setup_deadline && [mend max ss SL min ff]} {incr round} {}
+set setup_stop [expr {[clock seconds] >= $setup_deadline ? ", setup mending stopped at half time" : ""}]
 foreach corner $corners {
   set given_up {}
   for {set round 0} {$round < $eco_rounds && [clock seconds] < $eco_deadline && [mend min $corner R max ss]} {incr round} {}
@@ -158,7 +159,7 @@ foreach entry $swaps {
   puts $file "\[\$block findInst {$name}\] swapMaster \[\$db findMaster $master\]"
 }
 close $file
-set stop [expr {$timed_out ? ", stopped after $eco_minutes min" : ""}]
+set stop [expr {$timed_out ? "$setup_stop, stopped after $eco_minutes min" : $setup_stop}]
 report_slacks $summary "after [llength $swaps] swaps, [dict size $given_up] hold endpoints of the last corner left$stop"
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
