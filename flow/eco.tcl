@@ -6,8 +6,11 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_$level.tcl
 set block [ord::get_db_block]
 
+source $::env(FLOW_DIR)/rvt.tcl
+
 # The swaps are written as a script and applied by a second session to the database
-# as routed, because extraction drops the router's patches from this one
+# as routed, because extraction drops the router's patches from this one. That session
+# needs the RVT Liberty too, or the timer's swap callback finds no cell.
 if {[info exists ::env(ECO_APPLY)]} {
   source $out/eco_swaps.tcl
   write_db $out/eco.odb
@@ -16,8 +19,6 @@ if {[info exists ::env(ECO_APPLY)]} {
 
 set summary $out/eco_summary.txt
 file delete $summary
-
-source $::env(FLOW_DIR)/rvt.tcl
 
 # Extracted parasitics, as the final stage makes them
 define_process_corner -ext_model_index 0 X
@@ -77,6 +78,18 @@ proc path_cells {path_end launch} {
   return $cells
 }
 
+# Worst slack of one check through the cell's outputs, in the SDC's unit (ps)
+proc through_ps {inst type} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$iterm getName]] [expr {$type eq "max" ? "slack_max" : "slack_min"}]]
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
 proc swap {inst flavor} {
   set master [[$inst getMaster] getName]
   regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$flavor target
@@ -117,11 +130,14 @@ proc mend {type corner flavor other_type other_corner} {
   set floor [expr {min(0.0, [worst_ps $other_corner $other_type])}]
   set met 0
   foreach inst $cells {
+    set local [expr {min(0.0, [through_ps $inst $other_type])}]
     set old [swap $inst $flavor]
     if {$old eq ""} {
       continue
     }
-    if {[worst_ps $other_corner $other_type] < $floor} {
+    # Neither the design's worst slack of the other check nor that through this cell
+    # may fall below where it stood
+    if {[worst_ps $other_corner $other_type] < $floor || [through_ps $inst $other_type] < $local} {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
       continue
     }
