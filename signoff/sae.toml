@@ -65,7 +65,7 @@ reason = "The core acknowledge toggle enters the APB domain through the two-flop
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_write*", "access_addr*", "access_wdata*"]
+from = ["u_apb.access_write*", "u_apb.access_addr*", "u_apb.access_wdata*"]
 reason = "Address, write data and write flag are loaded at launch and held in pclk flops until the acknowledge returns. The core uses them only while the synchronized request differs from its acknowledge."
 
 [[crossing]]
