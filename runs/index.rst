@@ -22,6 +22,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 11     sae_tile  detailed route  fa2fbef  n/a     n/a      n/a      0         2,038   n/a       `top-first-route`_
 12     sae       GDS, sign-off   59c92c5  -103.9  -266.7   -38.1    0         0       194,501   `top-first-route`_
 13     sae_tile  GDS, sign-off   d3ef6a9  +3.2    0        +2.5     0         0       11,806    `tile-eco`_
+14     sae       GDS, sign-off   28e3b02  -200.4  -562.3   -42.4    0         0       363,805   `top-m7`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -33,7 +34,9 @@ count when the run was ended. Run 12's figures are from extracted parasitics
 after routing and agree with its sign-off run; its DRC figure is the router's
 (sign-off drc: see the record). Run 13's figures are from its sign-off run,
 after the ECO stage; its flow is that of d3ef6a9 to global route and of
-47c51ef from the ECO stage on.
+47c51ef from the ECO stage on. Run 14's figures are from its sign-off run after
+the ECO stage (flow of 28e3b02 to detailed route, 0faedd8 from the ECO stage);
+its area is the outline in um2, and its DRC figure the router's.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -47,5 +50,6 @@ after the ECO stage; its flow is that of d3ef6a9 to global route and of
 .. include:: tile-register-names.rst
 .. include:: power-breakdown.rst
 .. include:: tile-eco.rst
+.. include:: top-m7.rst
 .. include:: reset-review.rst
 .. include:: flat-hold.rst

@@ -79,3 +79,42 @@ Setup at SS is still set by the clock: the top's registers spread from 192
 to 977 ps at SS in the extracted tree, and the tile clock pins see 262 ps of
 slew. The flow's own extraction reads 238 data pins over the 320 ps slew limit
 (worst 440 ps at ``place36449/Y``).
+
+Sign-off of run 14 (``signoff run signoff/sae.toml -D flow=build/flow_next``,
+12 jobs, 43 min)::
+
+   SIGNOFF FAIL sae (not signed off): 21 passed; failed: crossings, routing,
+   drc, slack, record; open: ir, clocks, electrical, levels
+
+Routing and drc failed only on run 12's pending rows, which are removed: no
+signal wire is above M7, and drc found nothing in the 740 of 3,700 windows
+that its deck ran on. slack failed on run 12's TT setup row, which is removed
+too; its own misses are on pending rows. crossings failed because the APB hold
+registers are now named with their instance (``u_apb.access_addr``) and the
+configuration's patterns missed them; with the patterns fixed, crossings
+passes its 7 items on run 14 (``--only crossings``). record compares with run
+12's figures; run 14's are not recorded, since the run was made without
+``--record``.
+
+==========================  =====================  =====================
+Figure                      Run 12                 Run 14
+==========================  =====================  =====================
+Signal wire on M8           125,400 um             none
+DRC, sampled windows        93 M8 spacing markers  clean
+IR drop, VSS / VDD          16.24% / 2.36%         2.80% / 2.60%
+Setup, SS                   -103.9 ps              -200.4 ps
+Hold, FF / TT               -38.1 / -21.9 ps       -42.4 / -6.5 ps
+Data pins over 320 ps (SS)  355, worst 464 ps      228, worst 440 ps
+Clock slew at TT            186.3 ps, 21 pins      176.1 ps, 44 pins
+Port skew at SS             144.1 ps               104.1 ps
+Gate-level tests            fail in cycle one      pass
+Flat insertion, skew        822.2, 336.1 ps        960.4, 420.5 ps
+==========================  =====================  =====================
+
+The flat figures are from ``make check-clock`` on run 13's tile in run 14's
+top; ``make check-gating`` reads 98.4% of flops gated and 2.8% SLVT, and
+``make check-scanshift`` shifted a pattern through the tile's chains. What
+sets the top's setup, port skew and flat insertion is its register tree, which
+the plan's new budget and its design review address; nothing of it is built.
+The remaining IR drop sits over tile 1, which the narrower M6 straps feed, and
+was not investigated further.

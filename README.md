@@ -13,40 +13,44 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 The design is **not signed off**. The tile's run 13 ends SIGNOFF OPEN: 24
 checks pass and three fail on their pending rows (data slew on one net, clock
-slew at TT on one pin, and the outline 0.4% over its goal). The top's run 14
-routes to M7 as the specification asks; its figures below are from global
-routing until its detailed route and sign-off are recorded. The top's last
-whole sign-off run is run 12's, on run 7's tile. The RTL is frozen (see RTL
+slew at TT on one pin, and the outline 0.4% over its goal). The top's run 14,
+built on run 13's tile, routes to M7 as the specification asks and passes 21
+checks, drc, lvs, routing, gate-level tests and the outline goal among them.
+It fails setup at SS by 200.4 ps and hold at FF by 42.4 ps, its clock skew,
+clock slew, data slew and IR drop are over their limits, and its clock tree
+arrives far later than the flat budget allows. The RTL is frozen (see RTL
 freeze).
 
 ## Targets and results
 
 Tile figures come from run 13 (commit d3ef6a9 to global route, the ECO and
-final stages of commit 47c51ef) and its sign-off run. Top figures marked run 14
-come from the top of commits 28e3b02 and b2e5c39 on run 13's tile; those
-marked run 12 come from the top of commit 59c92c5 on run 7's tile and its
-sign-off run. Bench and mutant figures come from the landing run of the commit
-that carries this README. The runs are described in `runs/`.
+final stages of commit 47c51ef) and its sign-off run. Top figures come from
+run 14 (commit 28e3b02 to detailed route, the ECO and final stages of commit
+0faedd8, on run 13's tile) and its sign-off run. Bench and mutant figures come
+from the landing run of the commit that carries this README. The runs are
+described in `runs/`. The ECO stage gained a time limit and a guard on the
+other check through each swapped cell after run 13 used it, and run 13's ECO
+was not run again; no other stage that these runs went through has changed.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +3.2 ps after six SLVT swaps of the ECO stage (-5.3 ps routed) | run 13, sign-off | met |
 | Hold at SS and FF, tile | met | +2.5 ps (FF), +23.1 ps (SS), extracted | run 13, sign-off | met |
-| Setup at SS with 5% OCV, top | met | -261.3 ps at global route after repair (run 14); -103.9 ps extracted in run 12 on a clock-gate enable | runs 14 and 12 | open |
-| Hold, top | met | -22.4 ps at FF at global route after repair (run 14); -38.1 ps at FF, -17.0 ps at SS in run 12's sign-off | runs 14 and 12 | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 822.2 ps and 336.1 ps flat (`make check-clock`, run 7 tile in run 12 top); the tile alone spreads 139 ps at SS (run 13) | runs 7, 12, 13 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 66.2 ps on 1 of 16,703 pins (run 13); top 186.3 ps at TT on 21 of 6,231 (run 12) | runs 13 and 12, sign-off | open |
-| Port skew | 50 ps from the mean arrival | tile 35.6 ps (run 13); top 144.1 ps at SS (run 12) | sign-off | open at the top |
-| Slew of data pins | 320 ps | tile 46 pins on one BUFx5 net of 59 loads, 358 ps at SS (run 13); top 355 pins, worst 464 ps (run 12) | sign-off | open |
-| Port buffers | every port buffered | tile passes (run 13); top: 8 `scan_out` ports (run 12) | sign-off | open at the top |
-| Routing layers, top | signals up to M7 | run 14 routes to M7: global route without overflow after 11 extra rounds (run 12 put 125,400 um on M8) | run 14 | met at global route |
-| DRC and LVS | clean | tile clean (run 13, 38 of 187 windows); top: 93 M8 spacing markers in run 12, all on its M8 signal wires | runs 13 and 12, sign-off | open at the top |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27% (run 13); top 16.24% on VSS in run 12, traced to rows beside the macros without rail vias, fixed in run 14's grid | runs 13 and 12, sign-off | open at the top |
-| RTL against the final netlist | proved | tile passes (run 13); top passes (run 12) | sign-off | met |
-| Gate-level simulation | passes | tile passes (run 13); top passes its 20 items on run 12 with the bench that keeps the design's checks off during power-up reset | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,487 um2 (run 13); top 363,805 um2 (run 14) | sign-off, floorplan | open at the tile |
-| SLVT share | at most 32% | 3.1% over both levels (605,288 cells) | `make check-gating`, run 7 tile and run 12 top | met |
-| Flops behind clock gates | at least 90% | 98.3% over both levels (139,839 flops) | `make check-gating`, runs 7 and 12 | met |
+| Setup at SS with 5% OCV, top | met | -200.4 ps on a clock-gate enable (`u_apb_regs.select[4]` to `_55676_/ENA`), 12 of 23,014 endpoints; TT and FF met | run 14, sign-off | open |
+| Hold, top | met | -42.4 ps at FF (51 endpoints), -6.5 ps at TT (4), SS met, after 674 RVT swaps of the ECO stage | run 14, sign-off | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 960.4 ps and 420.5 ps flat at SS (`make check-clock`, run 13 tile in run 14 top, both extracted): tile flops 612.9 to 787.0 ps, top flops 540.0 to 960.4 ps | runs 13 and 14 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 66.2 ps on 1 of 16,703 pins (run 13); top 176.1 ps on 44 of 6,231 (run 14) | runs 13 and 14, sign-off | open |
+| Port skew | 50 ps from the mean arrival | tile 35.6 ps (run 13); top 104.1 ps at SS, 673 of 2,694 port registers over (run 14) | sign-off | open at the top |
+| Slew of data pins | 320 ps | tile 46 pins on one BUFx5 net of 59 loads, 358 ps at SS (run 13); top 228 pins, worst 440 ps (run 14) | sign-off | open |
+| Port buffers | every port buffered | tile passes (run 13); top: 8 `scan_out` ports (runs 12 and 14) | sign-off | open at the top |
+| Routing layers, top | signals up to M7 | no signal wire above M7 (run 12 put 125,400 um on M8) | run 14, sign-off | met |
+| DRC and LVS | clean | tile clean (run 13, deck on 38 of 187 windows); top clean (run 14, deck on 740 of 3,700 windows); LVS passes at both | runs 13 and 14, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27% (run 13); top 2.80% on VSS and 2.60% on VDD over tile 1 (run 14; run 12 read 16.24% on VSS from rows beside the macros without rail vias) | runs 13 and 14, sign-off | open at the top |
+| RTL against the final netlist | proved | tile passes (run 13); top passes (run 14) | sign-off | met |
+| Gate-level simulation | passes | tile passes (run 13); top passes its 20 items (run 14), with the bench that keeps the design's checks off during power-up reset | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,487 um2 (run 13); top 363,805 um2 (run 14) | sign-off | open at the tile |
+| SLVT share | at most 32% | 2.8% over both levels (617,157 cells) | `make check-gating`, run 13 tile and run 14 top | met |
+| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 13 and 14 | met |
 | Idle power | at most 15% of full load | 14.9% of 146.9 mW (21.9 mW) | `make check-power`, run 7 tile and run 12 top, extracted | met, by 0.1 point |
 | Quarter-load power | at most 40% of full load | 47.2% (69.3 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
@@ -118,12 +122,12 @@ The project's own checks cover what `signoff` does not:
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 7 tile and run 12 top: 3.1% SLVT, 98.3% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: tile's final netlist (run 7, 2 chains) and top's final netlist (run 12, 10 chains, 8 through the tiles) |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 13 tile and run 14 top: 2.8% SLVT, 98.4% gated |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass on run 13's tile (2 chains, 0 bits wrong); the top's run 14 netlist was still being built for it at landing, and it last passed on run 12 (10 chains, 8 through the tiles) |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 822.2 ps and 336.1 ps (run 7 tile in run 12 top, both extracted) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -34.6 ps (SS, func) and -38.1 ps (FF) (run 7 tile and run 12 top, with the check's SPEF fix of commit 7bd69fd) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 960.4 ps and 420.5 ps (run 13 tile in run 14 top, both extracted) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top; not run on runs 13 and 14) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -34.6 ps (SS, func) and -38.1 ps (FF) (run 7 tile and run 12 top, with the check's SPEF fix of commit 7bd69fd; not run on runs 13 and 14) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
