@@ -94,7 +94,9 @@ registers are now named with their instance (``u_apb.access_addr``) and the
 configuration's patterns missed them; with the patterns fixed, crossings
 passes its 7 items on run 14 (``--only crossings``). record compares with run
 12's figures; run 14's are not recorded, since the run was made without
-``--record``.
+``--record``. With the pending rows and the configuration as landed, a run of
+crossings, slack and levels alone on run 14 (``--only``) read crossings PASS,
+slack OPEN and levels OPEN; the other checks were not run again.
 
 ==========================  =====================  =====================
 Figure                      Run 12                 Run 14
