@@ -115,7 +115,8 @@ Flat insertion, skew        822.2, 336.1 ps        960.4, 420.5 ps
 
 The flat figures are from ``make check-clock`` on run 13's tile in run 14's
 top; ``make check-gating`` reads 98.4% of flops gated and 2.8% SLVT, and
-``make check-scanshift`` shifted a pattern through the tile's chains. What
+``make check-scanshift`` shifted a pattern through the tile's two chains and
+the top's ten with no bit wrong. What
 sets the top's setup, port skew and flat insertion is its register tree, which
 the plan's new budget and its design review address; nothing of it is built.
 The remaining IR drop sits over tile 1, which the narrower M6 straps feed, and

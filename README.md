@@ -123,7 +123,7 @@ The project's own checks cover what `signoff` does not:
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
 | `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 13 tile and run 14 top: 2.8% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass on run 13's tile (2 chains, 0 bits wrong); the top's run 14 netlist was still being built for it at landing, and it last passed on run 12 (10 chains, 8 through the tiles) |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 13's tile (2 chains) and run 14's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 960.4 ps and 420.5 ps (run 13 tile in run 14 top, both extracted) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top; not run on runs 13 and 14) |
