@@ -16,7 +16,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Drivers
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+# Views for the level above are written with sae_views set, because write_timing_model
+# would add the clock driver's delay to every arc of the view.
+if {![info exists ::sae_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk pclk}]
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {host_valid host_keep* host_data*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports req*_credit]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -86,9 +90,12 @@ set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # The tile's slow view also stands in for its typical one, so the tile is derated as a
 # typical-only view. Before the tile has views there is nothing to derate.
+# The view's clock to output tables hold the tile's latest arrivals, and the timer uses them for
+# hold too. Against flat timing of run 7 in run 12 at SS, 0.83 still left 24 SRAM inputs up to
+# 5 ps better through the view, and 0.80 left none.
 set tile_views [get_lib_cells -quiet */sae_tile]
 if {[llength $tile_views]} {
-    set_timing_derate -cell_delay -early 0.90 $tile_views
+    set_timing_derate -cell_delay -early 0.80 $tile_views
     set_timing_derate -cell_delay -late 1.10 $tile_views
     set_timing_derate -cell_check -early 1.10 $tile_views
     set_timing_derate -cell_check -late 1.10 $tile_views

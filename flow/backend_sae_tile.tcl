@@ -15,10 +15,12 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 
 # Clock nets whose loads see more slew than this at SS get the largest buffer, and
 # those still above the second figure are split in two. The sign-off limit is 60 ps
-# at the clock pins at typical.
+# at the clock pins at typical. Routed, run 13 read 68.7 ps at SS at one register behind a
+# net that the tree's estimate had kept under 60 ps (66.2 ps at typical in sign-off),
+# so nets are split from 50 ps.
 set clock_largest_buffer BUFx24_ASAP7_75t_L
 set clock_upsize_slew_ps 45
-set clock_split_slew_ps 60
+set clock_split_slew_ps 50
 
 # Mean arrival planned at SS: about 200 ps from the pin, and 40 ps more for the
 # driving cell that the SDC puts on clk

@@ -101,6 +101,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates by region, where the settings ask for it (flow/cts_gates.tcl)
+if {[info exists clock_gate_regions]} {
+  source $::env(FLOW_DIR)/cts_gates.tcl
+  clock_gates_before_tree
+}
+
 # Stronger clock gates
 set gate [[ord::get_db] findMaster $clock_gate_master]
 foreach inst [$block getInsts] {
@@ -488,6 +494,10 @@ if {[llength $tile_iterms]} {
   close $report
   detailed_placement {*}$clock_place_args
   estimate_parasitics -placement
+}
+
+if {[info exists clock_gate_regions]} {
+  clock_gates_after_tree
 }
 
 # Timing repair

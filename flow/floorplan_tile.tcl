@@ -23,7 +23,16 @@ foreach pass {1 2} {
   set height [expr {2.16 * floor(($top_height / 4 - $row_channel_um) / 2.16)}]
   set core_height [expr {$height - 2 * $core_margin_y}]
   set width [expr {0.432 * ceil(($core_area / $core_height + 2 * $core_margin_x) / 0.432)}]
+  if {[info exists die_width]} {
+    set width $die_width
+  }
   set tile_die [expr {$width * $height}]
+}
+set core_used [expr {$cell_area / (($width - 2 * $core_margin_x) * $core_height)}]
+puts [format "tile die %.3f x %.3f um, %.0f um2, scan netlist at %.1f%% of the core" \
+  $width $height $tile_die [expr {100 * $core_used}]]
+if {$core_used > $utilization + 0.02} {
+  error [format "the fixed width leaves the scan netlist at %.1f%% of the core" [expr {100 * $core_used}]]
 }
 
 initialize_floorplan -site asap7sc7p5t \

@@ -47,6 +47,13 @@ if {[info exists ::env(VIEWS)]} {
 }
 read_sdc $::env(SDC)
 
+# Fanout limit for repair, where the settings give one. Neither the Liberty nor the
+# sign-off SDC limits fanout, but a long net with many loads, sized from estimated
+# wires, can break the slew limit once routed.
+if {[info exists max_fanout]} {
+  set_max_fanout $max_fanout [current_design]
+}
+
 # Parasitics
 source $platform/setRC.tcl
 # The kit's estimates stop at M7. M8 and M9 take the resistance of the extraction rules

@@ -32,6 +32,9 @@ set top_strap_pitch 21.6
 # overflow than after 5, so the top is placed for timing alone.
 set place_routability 0
 set place_density 0.70
+# Repair splits nets above this fanout. Run 13's tile kept one BUFx5 net with 59 loads
+# under the slew limit on the flow's own wires, and sign-off read 358 ps on it.
+set max_fanout 24
 
 # The request ports' output and credit registers stand in the east strip beside their
 # pins, with room for the port buffers between them and the edge
@@ -46,6 +49,9 @@ set scan_chains {clk 9 0 pclk 1 9}
 set scan_tile_chains 8
 set scan_tail_flops 8
 set tile_scan_report $::env(BUILD)/sae_tile/scan.txt
+# Each scan_out port is driven through a buffer of its own (run 14 drove them
+# straight from the chains' last flops)
+set scan_out_buffer BUFx4_ASAP7_75t_L
 
 # tile views
 set macro_lefs [list $::env(TILE_VIEWS_DIR)/sae_tile.lef]

@@ -6,6 +6,11 @@ set logic_vt {LVT SLVT}
 
 # floorplan
 set utilization 0.58
+# The outline is fixed at the specification's goal for the tile's area (18,420 um2 at a
+# height of 168.48 um). Sized from the netlist at 58%, the netlist that keeps RTL
+# register names stepped the width to 109.728 um, 0.4% over the goal. The floorplan
+# stops if the fixed width puts the netlist more than two points over 58%.
+set die_width 109.296
 set tap_distance 25
 set core_margin_x 1.296
 set core_margin_y 1.08
@@ -24,6 +29,9 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.80
+# Repair splits nets above this fanout. Run 13's tile kept one BUFx5 net with 59 loads
+# under the slew limit on the flow's own wires, and sign-off read 358 ps on it.
+set max_fanout 24
 set top_layer M5
 set layer_adjustment 0.25
 

@@ -202,6 +202,24 @@ foreach {port count first} $scan_chains {
         odb::dbNet_destroy $old
       }
     }
+    # Where the settings name a port buffer, the chain reaches its port through one,
+    # placed on the chain's last cell. Sign-off wants a buffer between a port and logic.
+    if {[info exists scan_out_buffer]} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_out_buffered_$index"]
+      [$buffer findITerm Y] connect $previous
+      if {[llength $flops]} {
+        $buffer setLocation {*}[[lindex $flops end] getLocation]
+      } else {
+        set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+        if {$index < $scan_tile_chains} {
+          set box [[[dict get $tiles $index] findITerm "scan_out\[1\]"] getBBox]
+        }
+        $buffer setLocation [$box xMin] [$box yMin]
+      }
+      $buffer setPlacementStatus PLACED
+    }
     $scan_out connect $previous
     set length [expr {[llength $flops] + [lindex $prefix $chain]}]
     set end [expr {[llength $flops] ? [[lindex $flops end] getName] : "tile $index"}]
