@@ -279,6 +279,51 @@ foreach item [clock_net_slews] {
 }
 puts "clock nets split: $split"
 
+# Registers on branch nets
+# The builder hangs a few registers straight on a branch net that otherwise feeds leaf
+# buffers, up to 50 um from its driver (run 15's first tree: 121 ps at SS on
+# fill_writer registers). Such a register moves to the nearest leaf buffer on its net,
+# one stage later like its neighbours.
+set moved 0
+foreach item [clock_net_slews] {
+  lassign $item net driver loads worst
+  if {$worst <= $clock_split_slew_ps} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm $loads {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[string match SDF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach iterm $registers {
+    if {[get_property [sta::find_pin [$iterm getName]] slew_max] <= $clock_split_slew_ps} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "registers moved to a leaf: $moved"
+
 detailed_placement {*}$clock_place_args
 estimate_parasitics -placement
 
