@@ -14,6 +14,8 @@ set clock_upsize_slew_ps 45
 # The top does not split slow branch nets: in a trial the copies put the ungated
 # registers 80 ps later still, and repair buffers the slow nets.
 set clock_split_slew_ps 100000
+# Registers that the builder hangs on a branch net move to a leaf buffer from 50 ps
+set clock_register_slew_ps 50
 set trim_register_delay 1
 set delay_step_ps 25
 set clock_target_ps 530

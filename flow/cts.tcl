@@ -285,9 +285,12 @@ puts "clock nets split: $split"
 # fill_writer registers). Such a register moves to the nearest leaf buffer on its net,
 # one stage later like its neighbours.
 set moved 0
+if {![info exists clock_register_slew_ps]} {
+  set clock_register_slew_ps $clock_split_slew_ps
+}
 foreach item [clock_net_slews] {
   lassign $item net driver loads worst
-  if {$worst <= $clock_split_slew_ps} {
+  if {$worst <= $clock_register_slew_ps} {
     continue
   }
   set buffers {}
@@ -304,7 +307,7 @@ foreach item [clock_net_slews] {
     continue
   }
   foreach iterm $registers {
-    if {[get_property [sta::find_pin [$iterm getName]] slew_max] <= $clock_split_slew_ps} {
+    if {[get_property [sta::find_pin [$iterm getName]] slew_max] <= $clock_register_slew_ps} {
       continue
     }
     lassign [[$iterm getInst] getLocation] x y
@@ -457,9 +460,17 @@ proc trunk_tree {iterms net from prefix} {
   set net [trunk_segment $from $centre $net $prefix]
   set net [trunk_inst $prefix {*}$centre $net]
   set rows [lsort -unique -integer [lmap iterm $iterms {[$iterm getBBox] yMin}]]
+  # Tiles of one row each get a buffer just below their clock pin. Driven from the row's
+  # centre over 130 um, run 14's tile pins saw 337 ps of slew at SS.
   if {[llength $rows] <= 1} {
+    global dbu
+    set index 0
     foreach iterm $iterms {
-      $iterm connect $net
+      set box [$iterm getBBox]
+      set pin_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - round(2 * $dbu)}]]
+      set leaf [trunk_segment $centre $pin_xy $net ${prefix}p$index]
+      $iterm connect [trunk_inst ${prefix}p$index {*}$pin_xy $leaf]
+      incr index
     }
     return
   }
