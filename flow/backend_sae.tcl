@@ -9,11 +9,16 @@ set clock_cluster_diameter 20
 set clock_gate_cluster_size 8
 set clock_gate_cluster_diameter 30
 set clock_gate_master ICGx4_ASAP7_75t_L
+
+# Clock gates whose registers spread wider than this (um) get one copy per region
+set clock_gate_regions 80
 set clock_largest_buffer BUFx24_ASAP7_75t_L
 set clock_upsize_slew_ps 45
-# The top does not split slow branch nets: in a trial the copies put the ungated
-# registers 80 ps later still, and repair buffers the slow nets.
-set clock_split_slew_ps 100000
+# Only nets that drive registers are split, so the register root and the trunks above
+# the gates keep their delay (splitting those put the ungated registers 80 ps later in
+# a trial). From 45 ps at placement, since routed slews read higher.
+set clock_split_slew_ps 45
+set clock_split_registers_only 1
 # Registers that the builder hangs on a branch net move to a leaf buffer from 50 ps
 set clock_register_slew_ps 50
 set trim_register_delay 1

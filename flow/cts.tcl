@@ -236,11 +236,19 @@ foreach item [clock_net_slews] {
   }
 }
 
+# Where clock_split_registers_only is set, only nets that drive registers are split, so
+# that the register root and the trunks above the gates keep their delay
 set split 0
 foreach item [clock_net_slews] {
   lassign $item net driver loads worst
   if {$worst <= $clock_split_slew_ps || [llength $loads] < 4} {
     continue
+  }
+  if {[info exists clock_split_registers_only] && $clock_split_registers_only} {
+    set registers [lsearch -all -glob [lmap iterm $loads {[[$iterm getInst] getMaster] getName}] SDFH*]
+    if {![llength $registers]} {
+      continue
+    }
   }
   set xs {}
   set ys {}
