@@ -1,14 +1,40 @@
-# Threshold-voltage swaps on the routed database against extracted parasitics
-# A swap keeps the cell's footprint and pins, so no wire moves and only the GDS changes.
-# Setup misses at SS take SLVT cells on their path and hold misses take RVT ones, each
-# swap kept only if the other check holds.
+# Buffers and threshold-voltage swaps on the routed database against extracted parasitics
+# Where the settings ask for it, slew and hold repair come first and are routed
+# incrementally (eco_route.tcl). A swap keeps the cell's footprint and pins, so no wire
+# moves and only the GDS changes. Setup misses at SS take SLVT cells on their path and
+# hold misses take RVT ones, each swap kept only if the other check holds.
+set summary $::env(OUT)/eco_summary.txt
+
+# Routing ECO
+# It runs in sessions of its own, placing and then routing, so that this one opens the
+# rerouted database and the router's memory is freed before the swaps. It is off by
+# default, because the router's first pass covers the whole block however few nets
+# changed, which costs about as much as the route stage's first pass.
+source $::env(SETTINGS)
+source $::env(FLOW_DIR)/backend_$::env(LEVEL).tcl
+if {![info exists eco_route]} {
+  set eco_route 0
+}
+if {![info exists ::env(ECO_APPLY)]} {
+  file delete $summary $::env(OUT)/eco_placed.odb $::env(OUT)/eco_route.odb
+  if {$eco_route} {
+    foreach {step in} [list place $::env(IN) route $::env(OUT)/eco_placed.odb] {
+      if {[catch {exec env ECO_STEP=$step IN=$in openroad -no_init -exit $::env(FLOW_DIR)/eco_route.tcl \
+          > $::env(OUT)/eco_$step.log 2>@1}]} {
+        error "routing ECO failed in its $step session, see eco_$step.log"
+      }
+    }
+    set ::env(IN) $::env(OUT)/eco_route.odb
+  }
+}
+
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_$level.tcl
 set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/rvt.tcl
 
-# The swaps are written as a script and applied by a second session to the database
+# The swaps are written as a script and applied by another session to the database
 # as routed, because extraction drops the router's patches from this one. That session
 # needs the RVT Liberty too, or the timer's swap callback finds no cell.
 if {[info exists ::env(ECO_APPLY)]} {
@@ -16,9 +42,6 @@ if {[info exists ::env(ECO_APPLY)]} {
   write_db $out/eco.odb
   exit
 }
-
-set summary $out/eco_summary.txt
-file delete $summary
 
 # Extracted parasitics, as the final stage makes them
 define_process_corner -ext_model_index 0 X
@@ -29,7 +52,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-report_slacks $summary "routed, extracted"
+report_slacks $summary [expr {$eco_route ? "after the routing ECO, extracted" : "routed, extracted"}]
 
 set eco_margin_ps 3
 if {![info exists eco_rounds]} {
