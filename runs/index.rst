@@ -23,6 +23,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 12     sae       GDS, sign-off   59c92c5  -103.9  -266.7   -38.1    0         0       194,501   `top-first-route`_
 13     sae_tile  GDS, sign-off   d3ef6a9  +3.2    0        +2.5     0         0       11,806    `tile-eco`_
 14     sae       GDS, sign-off   28e3b02  -200.4  -562.3   -42.4    0         0       363,805   `top-m7`_
+15     sae_tile  GDS, sign-off   5554b7f  +4.7    0        +3.1     0         0       18,414    `tile-outline`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -37,6 +38,10 @@ after the ECO stage; its flow is that of d3ef6a9 to global route and of
 47c51ef from the ECO stage on. Run 14's figures are from its sign-off run after
 the ECO stage (flow of 28e3b02 to detailed route, 0faedd8 from the ECO stage);
 its area is the outline in um2, and its DRC figure the router's.
+Run 15's figures are from its sign-off run (flow of 5554b7f to detailed route,
+197f3be from the ECO stage); its area is the outline in um2. The tile's
+clock-tree script changed after run 15's tree only where the tile does not
+reach it (the top's trunk and the top's own settings).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -51,5 +56,7 @@ its area is the outline in um2, and its DRC figure the router's.
 .. include:: power-breakdown.rst
 .. include:: tile-eco.rst
 .. include:: top-m7.rst
+.. include:: tile-outline.rst
+.. include:: top-gates.rst
 .. include:: reset-review.rst
 .. include:: flat-hold.rst
