@@ -24,6 +24,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 13     sae_tile  GDS, sign-off   d3ef6a9  +3.2    0        +2.5     0         0       11,806    `tile-eco`_
 14     sae       GDS, sign-off   28e3b02  -200.4  -562.3   -42.4    0         0       363,805   `top-m7`_
 15     sae_tile  GDS, sign-off   5554b7f  +4.7    0        +3.1     0         0       18,414    `tile-outline`_
+16     sae       GDS, sign-off   3124575  +0.3    0        -43.3    0         0       357,448   `top-gates`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -42,6 +43,10 @@ Run 15's figures are from its sign-off run (flow of 5554b7f to detailed route,
 197f3be from the ECO stage); its area is the outline in um2. The tile's
 clock-tree script changed after run 15's tree only where the tile does not
 reach it (the top's trunk and the top's own settings).
+Run 16's figures are from its sign-off run (flow of 3124575 to detailed route,
+197f3be from the ECO stage); its WNS is the flow's own extraction after the
+ECO stage (sign-off meets setup), its area the outline in um2, and its DRC
+figure the router's.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst

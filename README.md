@@ -9,65 +9,61 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 14, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 16, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-The design is **not signed off**. The tile's run 13 ends SIGNOFF OPEN: 24
-checks pass and three fail on their pending rows (data slew on one net, clock
-slew at TT on one pin, and the outline 0.4% over its goal). The top's run 14,
-built on run 13's tile, routes to M7 as the specification asks and passes 21
-checks, drc, lvs, routing, gate-level tests and the outline goal among them.
-It fails setup at SS by 200.4 ps and hold at FF by 42.4 ps, its clock skew,
-clock slew, data slew and IR drop are over their limits, and its clock tree
-arrives far later than the flat budget allows. The RTL is frozen (see RTL
-freeze).
+The tile is signed off: its run 15 ends SIGNOFF PASS (27 checks passed),
+at its outline goal. The top is **not signed off**. Its run 16, built on
+run 15's tile, now meets setup at every corner and passes 25 checks, lvs,
+routing, gate-level tests and the outline goal among them. It misses hold at
+FF by 43.3 ps, its request-port skew, data slew and IR drop are over their
+limits, and its clock tree arrives later than the flat budget allows. The
+RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Tile figures come from run 13 (commit d3ef6a9 to global route, the ECO and
-final stages of commit 47c51ef) and its sign-off run. Top figures come from
-run 14 (commit 28e3b02 to detailed route, the ECO and final stages of commit
-0faedd8, on run 13's tile) and its sign-off run. Bench and mutant figures come
-from the landing run of the commit that carries this README. The runs are
-described in `runs/`. The ECO stage gained a time limit and a guard on the
-other check through each swapped cell after run 13 used it, and run 13's ECO
-was not run again; no other stage that these runs went through has changed.
+Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
+and final stages of commit 197f3be) and its sign-off run. Top figures come
+from run 16 (commit 3124575 to detailed route, the ECO and final stages of
+commit 197f3be, on run 15's tile) and its sign-off run. Bench and mutant
+figures come from the landing run of the commit that carries this README. The
+runs are described in `runs/`. The tile's clock-tree script changed after
+run 15's tree only in parts that the tile does not reach.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, tile | met | +3.2 ps after six SLVT swaps of the ECO stage (-5.3 ps routed) | run 13, sign-off | met |
-| Hold at SS and FF, tile | met | +2.5 ps (FF), +23.1 ps (SS), extracted | run 13, sign-off | met |
-| Setup at SS with 5% OCV, top | met | -200.4 ps on a clock-gate enable (`u_apb_regs.select[4]` to `_55676_/ENA`), 12 of 23,014 endpoints; TT and FF met | run 14, sign-off | open |
-| Hold, top | met | -42.4 ps at FF (51 endpoints), -6.5 ps at TT (4), SS met, after 674 RVT swaps of the ECO stage | run 14, sign-off | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 960.4 ps and 420.5 ps flat at SS (`make check-clock`, run 13 tile in run 14 top, both extracted): tile flops 612.9 to 787.0 ps, top flops 540.0 to 960.4 ps | runs 13 and 14 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 66.2 ps on 1 of 16,703 pins (run 13); top 176.1 ps on 44 of 6,231 (run 14) | runs 13 and 14, sign-off | open |
-| Port skew | 50 ps from the mean arrival | tile 35.6 ps (run 13); top 104.1 ps at SS, 673 of 2,694 port registers over (run 14) | sign-off | open at the top |
-| Slew of data pins | 320 ps | tile 46 pins on one BUFx5 net of 59 loads, 358 ps at SS (run 13); top 228 pins, worst 440 ps (run 14) | sign-off | open |
-| Port buffers | every port buffered | tile passes (run 13); top: 8 `scan_out` ports (runs 12 and 14) | sign-off | open at the top |
-| Routing layers, top | signals up to M7 | no signal wire above M7 (run 12 put 125,400 um on M8) | run 14, sign-off | met |
-| DRC and LVS | clean | tile clean (run 13, deck on 38 of 187 windows); top clean (run 14, deck on 740 of 3,700 windows); LVS passes at both | runs 13 and 14, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.27% (run 13); top 2.80% on VSS and 2.60% on VDD over tile 1 (run 14; run 12 read 16.24% on VSS from rows beside the macros without rail vias) | runs 13 and 14, sign-off | open at the top |
-| RTL against the final netlist | proved | tile passes (run 13); top passes (run 14) | sign-off | met |
-| Gate-level simulation | passes | tile passes (run 13); top passes its 20 items (run 14), with the bench that keeps the design's checks off during power-up reset | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,487 um2 (run 13); top 363,805 um2 (run 14) | sign-off | open at the tile |
-| SLVT share | at most 32% | 2.8% over both levels (617,157 cells) | `make check-gating`, run 13 tile and run 14 top | met |
-| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 13 and 14 | met |
+| Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
+| Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
+| Setup at SS with 5% OCV, top | met | met at SS, TT and FF after 398 SLVT swaps of the ECO stage (-38.8 ps routed; run 14 -200.4 ps) | run 16, sign-off | met |
+| Hold, top | met | -43.3 ps at FF (877 endpoints), -0.7 ps at TT (1), SS met, after 976 RVT swaps | run 16, sign-off | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 862.0 ps and 306.4 ps flat at SS (`make check-clock`, run 15 tile in run 16 top, both extracted; runs 13 and 14: 960.4 and 420.5 ps) | runs 15 and 16 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top passes (run 16; run 14 176.1 ps) | runs 15 and 16, sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 143.0 ps at SS, 835 of 2,694 port registers over (run 16) | sign-off | open at the top |
+| Slew of data pins | 320 ps | tile passes (run 15); top 180 pins at SS, worst 425 ps, on placement buffers of long bus nets (run 16) | sign-off | open at the top |
+| Port buffers | every port buffered | tile passes (run 15); top passes (run 16, a buffer ahead of each `scan_out`) | sign-off | met |
+| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 and 16, sign-off | met |
+| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 16, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 16, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 4.16% on VSS and 3.49% on VDD at the register-tree root at the west edge (run 16; run 14 2.80% over tile 1) | runs 15 and 16, sign-off | open at the top |
+| RTL against the final netlist | proved | passes at both levels | runs 15 and 16, sign-off | met |
+| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 16) | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 16) | sign-off | met |
+| SLVT share | at most 32% | 2.9% over both levels (625,001 cells) | `make check-gating`, run 15 tile and run 16 top | met |
+| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 16 | met |
 | Idle power | at most 15% of full load | 14.9% of 146.9 mW (21.9 mW) | `make check-power`, run 7 tile and run 12 top, extracted | met, by 0.1 point |
 | Quarter-load power | at most 40% of full load | 47.2% (69.3 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
-| Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 13) | sign-off, landing run | met |
-| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 13); top 26 of 30 and 17 of 20 (landing run) | sign-off, landing run | met |
+| Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
+| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 15); top passes (run 16) | sign-off, landing run | met |
 | Row channels | at most 12 um | 10.80 um each | floorplan check, runs 12 and 14 | met |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
-their extracted parasitics (run 7's tile, run 12's top), with the bench's
-activity. The breakdown by unit and class (`runs/`, power by unit) puts 71.6%
-of idle power in the clock tree above the gates and finds 50 untrimmed delay
-buffers ahead of each tile's ungated registers. Flat timing (`make
-check-timing`, fixed in this pass) reads hold -34.6 ps at SS where the views
-read -17.0 ps; the views are about 17 ps too kind, and a tighter early derate
-on them waits for the next top run.
+their extracted parasitics of run 7's tile and run 12's top, with the bench's
+activity; the check was not run on later runs. The breakdown by unit and class
+(`runs/`, power by unit) puts 71.6% of idle power in the clock tree above the
+gates. Flat timing (`make check-timing` on runs 15 and 16) reads setup -15.3 ps
+at SS on tile inputs from the feeder, which sign-off through the tile's views
+passes, and hold -20.6 ps at FF, which the views read as -43.3 ps.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -77,10 +73,10 @@ Open items stand in `signoff/pending` with their figures.
 
 | Level | Outline | Utilization | Cells | Flops |
 |---|---|---|---|---|
-| `sae_tile` | 109.7 x 168.5 um (run 13) | 66.7% routed | 68,729 placed cells | 16,703 |
-| `sae` | 492.5 x 738.7 um (run 14) | 52.9% at floorplan, tiles and SRAMs at full area | 94,212 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
+| `sae_tile` | 109.3 x 168.5 um (run 15) | 65.9% routed | 69,313 placed cells | 16,703 |
+| `sae` | 488.2 x 732.2 um (run 16) | 53.7% at floorplan, tiles and SRAMs at full area | 97,108 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 13's tile and run 14's top (generated by the final stage of the flow).
+The pictures are of run 15's tile and run 16's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -122,12 +118,12 @@ The project's own checks cover what `signoff` does not:
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 13 tile and run 14 top: 2.8% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 13's tile (2 chains) and run 14's top (10 chains, 8 through the tiles), 0 bits wrong |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 16 top: 2.9% SLVT, 98.4% gated |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 16's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 960.4 ps and 420.5 ps (run 13 tile in run 14 top, both extracted) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top; not run on runs 13 and 14) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -103.9 ps (SS, func), hold -34.6 ps (SS, func) and -38.1 ps (FF) (run 7 tile and run 12 top, with the check's SPEF fix of commit 7bd69fd; not run on runs 13 and 14) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 862.0 ps and 306.4 ps (run 15 tile in run 16 top, both extracted) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top; not run on later runs) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -15.3 ps (SS, func), hold -10.6 ps (SS, func) and -20.6 ps (FF, func) (run 15 tile and run 16 top) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
