@@ -133,7 +133,8 @@ Flat timing (check-timing)  n/a                 setup -15.3 ps SS,
 
 The one failed check, clocks, failed on its clock-slew pending row, which
 nothing failed under any more (the row is removed); its port-skew items are
-open on their row. Drc ran on 726 of 3,626 windows and found nothing;
+open on their row. Run again alone with the row removed (``--only clocks``,
+its own output folder), clocks reads OPEN with 13 of 16 items passed. Drc ran on 726 of 3,626 windows and found nothing;
 levels passes, since run 15's tile says PASS on the same GDS.
 
 What the run shows:

@@ -109,7 +109,9 @@ stages read the routed tile's views. Both views obstruct the tile's whole
 outline, so the two LEFs are the same. `TILE_VIEWS_FROM=final` puts the
 routed tile's views under every stage of the top. The ECO stage moves cells of
 failing paths between threshold voltages on the routed database (SLVT for
-setup, RVT for hold), which changes no wire. Stages rerun when the content of
+setup, RVT for hold), which changes no wire. Its slew and hold repair with an incremental
+route ahead of the swaps (`eco_route`) is off, because the router's first pass
+reroutes the whole block; no trial of it has finished a detailed route. Stages rerun when the content of
 their inputs changes. Outputs go to `build/`; the sign-off configurations take
 the build folder as `-D flow=FOLDER`.
 
@@ -146,15 +148,18 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 
 The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
-built from run 7's tile and run 12's top; the tile's ss and ff Liberty equal
-the final stage's. The top's Liberty still counts the clock port's driving
-cell into every arc (about 28 ps), because the top's SDC sets it in every
-session; that is listed. Neither level is signed off, so neither are its views.
+built from run 15's tile and run 16's top (24 files, `VIEWS PASS`); the
+tile's ss and ff Liberty equal the final stage's. The top's SDC now leaves
+the clock ports' driving cell out when views are written, as the tile's does;
+the top's Liberty views have not been compared with flat timing since. The
+tile's views are those of a signed-off level. The top is not signed off, so
+neither are its views.
 
 ## Release 1.0
 
-Release 1.0 is not made. Neither level passes sign-off: the open items and
-their figures stand in the table above and in `signoff/pending`.
+Release 1.0 is not made. The tile signs off (run 15), but the top does not
+(run 16): the open items and their figures stand in the table above and in
+`signoff/pending`.
 
 ## Repository
 
