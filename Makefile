@@ -205,7 +205,7 @@ include scripts/views.mk
 
 # The top's later stages time the tiles through their views
 $(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
-$(TOP)/cts.sig: flow/cts_gates.tcl
+$(TOP)/cts.sig: flow/cts_gates.tcl flow/cts_ports.tcl
 $(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
 
 # Both levels to GDS, then sign-off of each and the project's own checks. The tile is

@@ -41,9 +41,22 @@ set tile_clock_latency_ps 280
 set delay_buffer BUFx4_ASAP7_75t_L
 set trunk_segment_um 150
 
+# Request-port registers: their clock gates, and a buffer for each port's ungated
+# registers, hang on a trunk of their own from the clock port (flow/cts_ports.tcl)
+set clock_port_trunk {*u_req_port*}
+set clock_port_buffer BUFx12_ASAP7_75t_L
+
+# Slew repair at the tree stage sees signal wires at 0.250 fF/um, the bus capacitance
+# that extraction gave long M6 nets in run 14 (1.37 times the kit's 0.173 on average,
+# up to 1.56), with the kit's resistance; timing repair keeps the kit's values
+set kit_wire_rc {3.23151E-02 1.73323E-01}
+set repair_wire_rc {3.23151E-02 0.250}
+set keep_repair_buffers 1
+
 # timing repair
+# Hold margin 15 ps: run 16 read FF hold 20 to 30 ps worse routed than at global route
 set setup_margin 0
-set hold_margin 5
+set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route

@@ -564,6 +564,24 @@ if {[info exists clock_gate_regions]} {
   clock_gates_after_tree
 }
 
+# Request-port trunk, where the settings ask for it (flow/cts_ports.tcl)
+if {[info exists clock_port_trunk]} {
+  source $::env(FLOW_DIR)/cts_ports.tcl
+  port_trunk $clock_port_trunk
+}
+
+# Slew repair against bus capacitance, where the settings give repair_wire_rc: long nets
+# in full buses extract well above the kit's average capacitance per um (runs, top with
+# clock gates by region), so slew and capacitance are repaired on that value and timing
+# on the kit's (kit_wire_rc)
+if {[info exists repair_wire_rc]} {
+  set_wire_rc -signal -resistance [lindex $repair_wire_rc 0] -capacitance [lindex $repair_wire_rc 1]
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  set_wire_rc -signal -resistance [lindex $kit_wire_rc 0] -capacitance [lindex $kit_wire_rc 1]
+  estimate_parasitics -placement
+}
+
 # Timing repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp

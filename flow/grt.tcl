@@ -57,9 +57,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+# Where keep_repair_buffers is set, setup repair keeps the slew repair's buffers (run 14:
+# 76 of 156 long nets were back over the repair's target after it removed buffers), and
+# slew is repaired once more after timing repair
+set keep [expr {[info exists keep_repair_buffers] && $keep_repair_buffers}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}[expr {$keep ? {-skip_buffer_removal} : {}}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+if {$keep} {
+  repair_design -slew_margin 20 -cap_margin 10
+}
 global_route -start_incremental
 detailed_placement
 tee -file $out/grt_global.txt -append {

@@ -18,13 +18,20 @@ set tap_distance 25
 set strip_share {west 0.30 mux 0.15 east 0.40}
 
 # power grid
-set rail_strap_pitch 10.8
+# M5 straps every 5.4 um: a row that ends at a macro reached its last rail via up to
+# 10.8 um back, and run 16 dropped 29.1 mV (4.16%) on VSS at the clock root's buffers
+# at such a row end beside tile 4 (M1 and M2 rails are 0.018 um wide)
+set rail_strap_pitch 5.4
 set upper_strap_pitch 10.8
 # Over the tiles only M6 carries horizontal wires. Its straps at 0.288 um left three
 # tracks in the gcells they crossed, where the overflow of the M7-only trials of run 12
 # lay (12 of 20 on M6 after 15 rounds). At 0.160 um a strap pair takes five tracks fewer.
 set m6_strap_width 0.160
-set top_strap_pitch 21.6
+# M8 and M9, which carry power alone, every 10.8 um: a tile draws its current from the
+# M6 strap across its middle in the IR analysis, and M7 then carried it up to 10.8 um
+# to the next M8 strap (tile nodes 2.76% with the tiles' power alone at 21.6 um, 1.85%
+# at 10.8 um, on run 16's grid)
+set top_strap_pitch 10.8
 
 # placement
 # The top's congestion is the row buses on M6 over the tiles, which no cell move can
