@@ -540,11 +540,11 @@ if {[llength $tile_iterms]} {
     if {$lag < $tile_clock_latency_ps - 10} {
       set pins [lmap name $root_pins {sta::find_pin $name}]
       insert_buffer -buffer_cell $delay_buffer -net [[[$block findITerm [lindex $root_pins 0]] getNet] getName] -load_pins $pins \
-        -buffer_name clk_own_delay_$step -net_name clk_own_delay_$step
+        -buffer_name clk_own_delay_$step -net_name clk_own_delay_${step}_net
     } elseif {$lag > $tile_clock_latency_ps + 30} {
       set load [[$block findInst clk_trunk_port] findITerm A]
       insert_buffer -buffer_cell $delay_buffer -net [[$load getNet] getName] -load_pins [list [sta::find_pin [$load getName]]] \
-        -buffer_name clk_trunk_delay_$trunk_steps -net_name clk_trunk_delay_$trunk_steps
+        -buffer_name clk_trunk_delay_$trunk_steps -net_name clk_trunk_delay_${trunk_steps}_net
       incr trunk_steps
     } else {
       break

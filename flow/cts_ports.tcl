@@ -202,7 +202,7 @@ proc port_trunk {pattern} {
       set x [expr {[lindex $centre 0] / double($dbu) - 2.0 * ($chain % 12 + 1)}]
       set y [expr {[lindex $centre 1] / double($dbu) + 1.08 * ($chain / 12)}]
       insert_buffer -buffer_cell $delay_buffer -net [[$load getNet] getName] -load_pins [list [sta::find_pin [$load getName]]] \
-        -location [list $x $y] -buffer_name clk_port_delay_$chain -net_name clk_port_delay_$chain
+        -location [list $x $y] -buffer_name clk_port_delay_$chain -net_name clk_port_delay_${chain}_net
       incr chain
     }
     estimate_parasitics -placement
@@ -223,7 +223,7 @@ proc port_trunk {pattern} {
       for {set k 0} {$k < $count} {incr k} {
         set x [expr {$ix / double($dbu) - 1.5 * ($k + 1)}]
         insert_buffer -buffer_cell $delay_buffer -net [[$sink getNet] getName] -load_pins [list [sta::find_pin [$sink getName]]] \
-          -location [list $x [expr {$iy / double($dbu) + 2.0}]] -buffer_name clk_port_local_$local -net_name clk_port_local_$local
+          -location [list $x [expr {$iy / double($dbu) + 2.0}]] -buffer_name clk_port_local_$local -net_name clk_port_local_${local}_net
         incr local
       }
       incr inserted

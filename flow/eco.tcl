@@ -34,6 +34,16 @@ set block [ord::get_db_block]
 
 source $::env(FLOW_DIR)/rvt.tcl
 
+# Nets named after an instance
+# SPEF names a net's inner nodes NET:N, which a reader takes for pin N of the instance
+# of that name, so such a net lost its parasitics (run 17: the request-port trunk's
+# delay buffers, STA-1652). Both sessions rename them, so the swaps and eco.odb agree.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # The swaps are written as a script and applied by another session to the database
 # as routed, because extraction drops the router's patches from this one. That session
 # needs the RVT Liberty too, or the timer's swap callback finds no cell.

@@ -128,13 +128,20 @@ foreach corner $corners {
   tee -file $out/final_clock.txt -append -quiet "report_clock_skew -scenes $corner -digits 1"
 }
 
-# Clock slew at typical, where the flow has the typical Liberty
-if {[llength [glob -nocomplain $::env(LIB_DIR)/*_TT_nldm_*.lib]]} {
+# Clock slew at typical, where the flow has the typical Liberty of the cells and of
+# every macro (the tile's final stage writes ss and ff views only)
+set typical [llength [glob -nocomplain $::env(LIB_DIR)/*_TT_nldm_*.lib]]
+foreach lib $macro_libs {
+  if {![file exists [string map {%c tt} $lib]]} {
+    set typical 0
+  }
+}
+if {$typical} {
   exec env FINAL_SLEW=1 CORNERS=tt IN=$out/final.odb \
     openroad -no_init -exit $::env(FLOW_DIR)/final.tcl > $out/final_slew_tt.log 2>@1
 } else {
   set report [open $summary a]
-  puts $report "tt slew not measured, no typical Liberty in $::env(LIB_DIR)"
+  puts $report "tt slew not measured, no typical Liberty of the cells or of a macro"
   close $report
 }
 
