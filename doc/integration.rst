@@ -9,24 +9,26 @@ east edge, one request port each. Inside are eight hardened tiles
 
 Ports, registers and the behavior at them are specified in *Urtite-SAE
 interface*. These notes cover what the chip has to provide around the block.
-The block is not signed off. Its figures come from the tile of run 7 and the
-top of run 12, which was built on run 7's tile, as recorded in *Runs*.
+The tile is signed off in run 15. The top is not signed off. Its figures
+below come from run 17, which was built on run 15's tile, and its sign-off
+run. Power at the three loads was last measured on run 16's top. The runs
+are described in *Runs*.
 
 Outline and placement
 ---------------------
 
-The outline of run 12 is 492.5 x 738.7 um, 1.5 times as tall as it is wide.
-The tiles (109.3 x 168.5 um each, run 7) stand in four rows of two, with three SRAM
-columns between the tiles of a row. Row 0 is at the north.
+The outline of runs 16 and 17 is 488.16 x 732.24 um, 1.5 times as tall as it
+is wide. The tiles (109.296 x 168.48 um each, run 15) stand in four rows of
+two, with three SRAM columns between the tiles of a row and 10.8 um channels
+between the rows. Row 0 is at the north.
 
 The block is placed in orientation R0, with its west edge facing the
 transaction layer and its east edge facing the controllers. The pin plan
 below holds only in R0.
 
-The LEF view blocks the whole outline on every layer that the block uses. The
-block's supply straps cover the outline on M8 and M9, so that is every metal
-layer from M1 to M9. The chip routes nothing across the block and reaches
-the signal pins from the west and east edges only.
+The LEF view obstructs the whole outline on every metal layer from M1 to M9,
+and on the threshold-voltage layers. The chip routes nothing across the
+block and reaches the signal pins from the west and east edges only.
 
 Pins
 ----
@@ -61,12 +63,14 @@ The west edge holds 368 pins and the east edge 2,424 (303 per port). The
 controllers are best placed in the same north-to-south order as their ports,
 which keeps the 500 ps port budgets within reach.
 
-``VDD`` and ``VSS`` have their pins on M9 only, as straps over the full
-height, 1.6 um wide and repeated every 21.6 um for each net. The chip grid
-connects to these straps.
+``VDD`` and ``VSS`` have their pins on M9 only, as vertical straps over the
+height of the core, 1.6 um wide, with the VSS strap 2.0 um west of each VDD
+strap. Each pair repeats every 10.8 um, which gives 45 straps for each net in
+run 17. Run 16 and earlier runs had a 21.6 um pitch. The chip grid connects to
+these straps.
 
-Routing layers
---------------
+Layers
+------
 
 .. list-table::
    :header-rows: 1
@@ -75,19 +79,18 @@ Routing layers
      - Signals
      - Supply
    * - Tile
-     - M1 to M5
-     - Grid at M5 and below
+     - M1 to M5 (run 15 routes on M2 to M5)
+     - Grid at M5 and below, pins on M5 joined by the top's M6 straps
+   * - SRAM
+     - Pins on M4, obstructs M1 to M4
+     - Pins on M4 joined by the top's M5 straps
    * - Top
-     - M1 to M7 by specification, and M8 in run 12 (below)
-     - M8 and M9 straps, reaching the tiles on M5 and the SRAMs on M4
+     - M1 to M7, over the tiles on M6 and M7 (run 17 routes on M2 to M7,
+       none above M7)
+     - M1 and M2 rails, M5 straps every 5.4 um, M6 and M7 every 10.8 um,
+       M8 and M9 every 10.8 um carrying power only
 
-Current limitation: run 12 routes 125,400 um of signal wire (5% of the total,
-on 2,353 nets) on M8, which the specification keeps for power. Its GDS breaks
-M8 spacing at 93 places on those wires (``M8.S.4`` 4, ``M8.S.5`` 89) in the
-740 of 3,700 windows that the DRC deck ran on. Without M8, global routing of
-run 12's tree kept 20 overflows after 15 rounds, so the next route of the top
-must close on M1 to M7. The boundary does not change, because M8 is blocked
-in the LEF either way, but the current GDS is not DRC clean on M8.
+M8 and M9 carry no signal wire in runs 14, 16 and 17.
 
 Clocks
 ------
@@ -114,30 +117,69 @@ Clocks
 The two clocks have no phase relation. Timing assumes each clock pin is
 driven like an ASAP7 ``BUFx4`` cell.
 
-Latency. The block's insertion delay counts from its own ``clk`` pin, and
-its port budgets from the mean arrival at its port registers. The chip must
-therefore deliver ``clk`` to the block's pin and to the clock pins of the
-controllers and of the transaction layer at the same time. The specification
-allows at most 590 ps from the ``clk`` pin to every flop and SRAM clock pin,
-with 100 ps of skew. The plan lands every sink between 490 and 590 ps, with
-the port registers at both edges at the mean arrival, about 530 ps. The
-controllers run their trees at 590 ps, about 60 ps after our port registers.
-That offset comes out of the request port budgets, as setup on
-``reqN_credit`` and as hold on the request outputs.
+Latency. The port budgets count from the mean clock arrival at the block's
+port registers, not from the clock pin. The chip should therefore clock the
+flops that face the block (the controllers' request interfaces and the
+transaction layer) at that mean arrival. The specification caps the insertion
+delay from ``clk`` at 590 ps to every flop and SRAM clock pin, with 100 ps of
+skew counted flat over both levels, and holds the port registers within
+50 ps of their mean. The plan puts that mean at about 530 ps at SS, and the
+controllers run their trees at 590 ps.
 
-Run 12 does not meet this yet. ``make check-clock`` on run 7's tile in run
-12's top (extracted, SS) reads 822.2 ps of insertion delay and 336.1 ps of
-skew: tile flops at 621 to 772 ps and top flops at 486 to 822 ps. Sign-off
-of run 12 finds the request-port registers up to 144.1 ps from their mean
-arrival at SS (30 of 2,694 over the 50 ps limit). The mean arrival at the
-port registers is not recorded in a run record, so the offset against the
-controllers' 590 ps is not known for run 12.
+Run 17 meets the port-register limit but not the insertion delay. Its clock
+arrivals, from its sign-off run and from ``make check-clock`` on run 15's
+tile in run 17's top (both extracted):
 
-``pclk`` has no latency contract. The APB budgets count from the mean arrival
-at the APB registers, and the ``pclk`` latency of run 12 is not recorded.
+.. list-table::
+   :header-rows: 1
 
-Sign-off holds the slew at every clock pin to 60 ps at TT. Run 12 reaches
-186.3 ps on 21 of its 6,231 clock pins.
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the 2,694 port registers
+     - 740.7 ps
+     - 576.5 ps
+     - 481.9 ps
+   * - ``clk``, port registers from their mean (limit 50 ps)
+     - 42.5 ps
+     - 43.8 ps
+     - 41.9 ps
+   * - ``pclk``, mean arrival at the 83 APB port registers
+     - 188.2 ps
+     - 143.2 ps
+     - 117.9 ps
+   * - ``pclk``, port registers from their mean (limit 500 ps)
+     - 10.7 ps
+     - 4.0 ps
+     - 3.1 ps
+   * - ``clk``, flat insertion delay to every sink (limit 590 ps)
+     - 546.2 to 785.2 ps
+     - not measured
+     - not measured
+   * - ``clk``, tile flops, flat
+     - 632.7 to 775.8 ps
+     - not measured
+     - not measured
+
+The flat skew is 239.0 ps, and the latest sink is the clock pin of SRAM
+``g_sub[0].u_sram_0``. The request-port registers hang on a trunk of their
+own from the ``clk`` pin, delayed to the mean arrival of the other
+registers, which brought the port registers from 143.0 ps around their mean
+in run 16 to 42.5 ps in run 17 (SS). The mean itself stays near 740 ps at
+SS, well above the plan's 530 ps. With the controllers at 590 ps, run 17's
+port registers would clock 150.7 ps after theirs at SS. That offset comes
+out of the outside budgets, as setup on the request outputs and as hold on
+``reqN_credit``, unless the chip balances the controllers to the mean above.
+
+Inside a tile, run 15's port registers clock a mean of 308.3 ps after the
+tile's clock pin at SS (234.4 ps at TT, 193.3 ps at FF), within 37.4 ps of
+that mean.
+
+``pclk`` has no latency contract beyond its port budgets.
+
+Sign-off holds the slew at every clock pin to 60 ps at TT. Run 17 reaches
+46.0 ps on its 6,231 clock pins, and run 15's tile 41.5 ps.
 
 Port budgets
 ------------
@@ -145,7 +187,8 @@ Port budgets
 The budgets count from the mean clock arrival at the block's registers on
 each port. The outside delay is what the chip may take of the cycle, and the
 inside share is what is left for the block at setup after the 30 ps
-uncertainty.
+uncertainty. The block's timing holds for the drivers and loads below, so
+a longer wire at a pin must be buffered by the chip next to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +214,7 @@ uncertainty.
      -
      - ``BUFx2``, 5 fF
    * - ``scan_en``
-     - 300 ps
+     - 300 ps in ``func``, held at 1 in ``shift``
      -
      - ``BUFx2``
    * - ``rst_n``, ``presetn``
@@ -181,12 +224,37 @@ uncertainty.
 
 The minimum delay is 0 on every port, so the outside must hold its data for
 at least the hold time after the block's port registers clock. In mode
-``shift`` the host, request and APB ports keep their ``func`` delays.
+``shift`` the host, request and APB ports keep their ``func`` delays. Every
+port that switches has a buffer of its own between the pin and the logic
+(run 17, sign-off).
 
-No port path is among the five setup misses of run 12, which end at a
-clock-gate enable and at the APB registers. Its hold misses (146 endpoints at
-FF) are not broken down by port, and its 8 core ``scan_out`` ports have no
-output buffer, so the port budgets are not shown to be met.
+Port paths in run 17's sign-off, worst of each kind in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - Output setup
+     - +234.8 ps (``req4_data[255]``)
+     - +303.9 ps
+     - +344.1 ps
+   * - Output hold
+     - +62.0 ps (``req1_data[125]``)
+     - +38.8 ps
+     - +23.3 ps
+   * - Input hold
+     - +17.9 ps (``host_data[146]``)
+     - +17.2 ps
+     - not listed
+
+Run 17 misses hold at FF on 171 endpoints (worst -23.1 ps). The five worst
+are tile outputs into SRAM write data in ``g_sub[6]``, and the report does
+not say whether any of the 171 starts at a port. So the input budgets are
+shown to hold at SS and TT only. In run 16 the credit input of port 7 missed
+hold at FF by 25.9 ps, when its register clocked 117.4 ps after the mean.
 
 Credits
 -------
@@ -202,7 +270,7 @@ four cycles. Slower credits only slow the port.
 
 The testbench returns every credit at exactly 28 cycles in its workload run,
 which then gives ``batch_cycles`` 475 against a limit of 480 and
-``records_per_kcycle`` 4,000 (RTL bench, in run 12's sign-off).
+``records_per_kcycle`` 4,000 (RTL bench, in run 17's sign-off).
 
 Two requests to the same line from different batches commute, so the
 controller may apply them in either order. The full rules are under Request
@@ -239,53 +307,104 @@ after it rises. ``presetn`` alone never disturbs the traffic.
 Power
 -----
 
-Standard-cell power of both levels, from ``make check-power`` on run 7's
-tile and run 12's top with extracted parasitics, at the typical corner, with
-the testbench's activity:
+Standard-cell power of both levels, from ``make check-power`` on run 15's
+tile and run 16's top with extracted parasitics, at the typical corner, with
+the testbench's activity. The check has not been run on run 17's top.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
      - Condition
-     - Power
+     - Eight tiles
+     - Top
+     - Total
      - Share of full load
      - Limit
    * - Full
      - Workload run, four records per cycle
-     - 146.9 mW
+     - 120.7 mW
+     - 33.3 mW
+     - 154.0 mW
      - 100%
      - Reference
    * - Quarter
      - One record per cycle, uniform addresses
-     - 69.3 mW
-     - 47.2%
+     - 53.1 mW
+     - 20.0 mW
+     - 73.0 mW
+     - 47.4%
      - 40%, missed
    * - Idle
      - Clock running, all batches flushed
-     - 21.9 mW
-     - 14.9%
+     - 17.7 mW
+     - 4.9 mW
+     - 22.6 mW
+     - 14.7%
      - 15%, met
 
-These figures leave out the 24 SRAMs. The specification takes each SRAM as
-3 mW at 1 GHz, 72 mW in all, which is an assumption and not a model. The
-sign-off power check of run 12 gives 225.6 mW for the whole block on the
-workload with the tiles and SRAMs included, each tile at its own run 7
-figure (12.3 mW) and each SRAM with the assumed 3 mW added, so it is an
-estimate too. About 70% of the idle power is the part of the tiles' clock
-trees above their clock gates (an earlier probe of run 4's tile).
+These figures leave out the 24 SRAMs. Most of the idle power is the part of
+the clock trees above the clock gates (71.6% in the breakdown of run 7's
+tile and run 12's top, *Runs*, power by unit and class; not repeated on later
+runs).
+
+For the chip's supply the whole block counts. The sign-off power check of
+run 17 gives 230.4 mW over the whole workload run at TT: 29.3 mW in the
+top's own cells, 100.3 mW in the eight tiles (each at its own sign-off
+figure of 12.54 mW, run 15), and 100.8 mW in the SRAMs. The SRAM figure is
+28.8 mW from the typical-only SRAM model plus the 3 mW per SRAM that the
+specification assumes, so the total is an estimate. It covers the whole run,
+where ``make check-power`` takes a window from the cycle in which every tile
+has closed its first batch, so the two do not agree line by line.
 
 Supply and IR drop
 ------------------
 
-The block's static IR drop limit of 3% per rail is shared inside the block,
-1% for the tiles and 2% for the top, counted from its M9 pins. At 0.63 V that
-is 6.3 mV and 12.6 mV. Any drop in the chip's grid before the pins comes on
-top of the block's 3% and belongs to the chip's budget.
+The block takes the specification's 3% of static IR drop per rail, counted
+from its M9 pins, and shares it as 1% in the tiles and 2% at the top.
+Sign-off takes the percentages of the typical supply of 0.70 V, so the shares
+are 7.0 mV and 14.0 mV. It holds every M9 strap at the ideal supply over its
+whole length. Any drop in the chip's grid before the straps, and along them
+between the chip's connections, comes on top of the block's 3% and belongs
+to the chip's budget.
 
-The tile passes its 1% in run 7. Run 12's top does not pass: it drops 16.24%
-on ``VSS`` (at a clock gate in the channel between tiles 0 and 2, cause not
-found) and 2.36% on ``VDD``.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Drop
+     - Where
+     - Limit
+   * - Tile (run 15)
+     - ``VSS``
+     - 0.21%, 1.44 mV
+     - ``delaybuf_7_clk``
+     - 1%, met
+   * - Tile (run 15)
+     - ``VDD``
+     - 0.21%, 1.50 mV
+     - ``delaybuf_26_clk``
+     - 1%, met
+   * - Top (run 17)
+     - ``VSS``
+     - 1.85%, 13.0 mV
+     - Tile 3 (``g_sub[3].u_tile``)
+     - 2%, met
+   * - Top (run 17)
+     - ``VDD``
+     - 2.17%, 15.2 mV
+     - Tile 3 (``g_sub[3].u_tile``)
+     - 2%, missed
+
+The top's analysis takes each tile as one node, so both worst points of run
+17 are the supply of a whole tile. A cell in tile 3 then sees the top's drop
+and the tile's own, about 2.4% on ``VDD`` and 2.1% on ``VSS``. That is inside
+the block's 3%, but the top exceeds its 2% share on ``VDD``. Run 16, with
+M5 straps every 10.8 um and M8 and M9 every 21.6 um, dropped 4.16% on
+``VSS`` and 3.49% on ``VDD`` at the root of the top's register clock tree.
+The SRAMs enter the analysis at the assumed 3 mW each, so every IR figure of
+the top is an estimate.
 
 Views
 -----
@@ -302,10 +421,10 @@ databases, one folder per level (``build/views/sae/`` and
    * - ``sae.gds``
      - Layout of ``sae`` with its tiles
    * - ``sae.lef``
-     - Outline, pins and blockages
+     - Outline, pins and the obstruction of the whole outline
    * - ``sae_ss.lib``, ``sae_tt.lib``, ``sae_ff.lib``
-     - Timing model of the routed block with its clock tree, one corner
-       each
+     - Timing model of the routed block with its clock tree, each written in
+       a session with only its corner loaded
    * - ``sae.v``
      - Netlist without supply pins, taps, fillers or decaps
    * - ``sae_pg.v``
@@ -324,40 +443,59 @@ its instance.
    :header-rows: 1
 
    * - Analysis
+     - Corner
      - Views
    * - Setup
-     - SS Liberty or netlist with SS SPEF, ``func`` SDC, 5% OCV
+     - SS (0.63 V, 100 C)
+     - SS Liberty, or netlist with SS SPEF and the ``func`` SDC, 5% OCV
    * - Hold
-     - SS and FF, both modes
-   * - Power and IR drop
+     - SS and FF
+     - SS and FF Liberty or SPEF, both modes
+   * - Power, IR drop, clock slew
+     - TT (0.70 V)
      - TT Liberty and SPEF
    * - Placement and routing
+     -
      - LEF
    * - DRC and LVS
+     -
      - GDS and the netlist with supply pins
 
-ASAP7 has one set of extraction rules, so the three SPEF files carry the same
-parasitics. The kit's SRAM has a LEF and a Liberty but no layout, so the GDS
-holds no geometry for the 24 SRAMs, and the chip's DRC and LVS see their
-abstract only.
+Sign-off also times setup at TT and FF and hold at TT. ASAP7 has one set of
+extraction rules, so the three SPEF files carry the same parasitics. The kit's
+SRAM has a LEF and a Liberty but no layout, so the GDS holds no geometry for
+the 24 SRAMs, and the chip's DRC and LVS see their abstract only.
+
+The views were last built from run 15's tile and run 17's top (24 files),
+whose LEF has the 10.8 um strap pitch. The tile's ss and ff Liberty are the
+same as its final stage's. The top's Liberty views are
+written without the clock pin's driving cell, which would otherwise be counted
+into every arc. They have not been compared with flat timing since that
+change. The tile's views are those of a signed-off level. The top is not
+signed off, so neither are its views.
 
 Estimates from the SRAM model
 -----------------------------
 
 The SRAM's only timing model is typical (0.7 V, 25 C), and every corner reads
-it, derated by 10%. Everything that rests on it is an estimate:
+it, derated by 10%. The tile's slow view also stands in for its typical one
+at the top, derated in the same way. Everything that rests on these models is
+an estimate:
 
-* Every setup and hold figure on a path into or out of an SRAM, such as run
-  12's hold misses on tile ``fill_data`` into the SRAM write data (-17.0 ps
-  at SS through the tile's views, -185.1 ps flat).
-* The margins of the merge loop through the top's SRAMs.
+* Every setup and hold figure on a path into or out of an SRAM. Run 17's
+  worst setup at SS (+3.1 ps) ends at an SRAM write-data pin
+  (``g_sub[1].u_sram_2``, ``wd_in[42]``), and its five worst hold paths at
+  FF end at SRAM write data (-23.1 ps at ``g_sub[6].u_sram_0``).
+* The margins of the merge loop through the top's SRAMs, and the SRAMs'
+  minimum period.
 * The load of the SRAM clock pins in the insertion delay and clock slew.
-* The SRAMs' power and their share of the IR drop, which use the assumed
-  3 mW each.
+* Timing at TT of every path through a tile.
+* The SRAMs' power (28.8 mW from the model and 72 mW assumed, run 17) and
+  every IR figure of the top.
 
-No port arc of the block passes through an SRAM, so the port timing in the
-Liberty views does not rest on this model, but the internal timing behind it
-does.
+No port arc of the block passes through an SRAM or a tile, so the port
+timing in the Liberty views does not rest on these models, but the internal
+timing behind it does.
 
 Scan
 ----
@@ -374,16 +512,50 @@ Scan
 
 All flops are scan flops, and no chain mixes the two clocks. Chains 0 to 7
 pass through tiles 0 to 7. In mode ``func`` ``scan_en`` must be held low. In
-mode ``shift`` both clocks run at 200 MHz with ``scan_en`` high. The
-delivery contains no test patterns, and chain lengths are not recorded in a
-run record.
+mode ``shift`` both clocks run at 200 MHz with ``scan_en`` high. In runs 16
+and 17, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
+top's), chain 8 holds 6,078 and chain 9 holds 89, so a load of the longest
+chain takes 83.6 us. Chains 0 to 7 and 9 deliver their data inverted at
+``scan_out``, and chain 8 does not. ``make check-scanshift`` shifted a pattern
+through all ten chains of run 16 with run 15's tile and found no bit wrong.
+The same check on run 17 has not completed. The delivery contains no test
+patterns.
 
 Status
 ------
 
-Neither level is signed off, so neither are the views. The items that reach
-the chip are the M8 signal wires and their DRC markers, the clock insertion
-delay and port-register skew, the top's IR drop on ``VSS``, the quarter-load
-power, the unbuffered ``scan_out`` ports and the gate-level simulation of
-the top, which stops in its first cycle from a random start. Each stands in
-``signoff/pending`` with its figure.
+Neither the top nor its views are signed off. The items that reach the chip,
+each with run 17's figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 17
+     - Limit
+   * - Hold at FF
+     - -23.1 ps on 171 endpoints, worst on tile outputs into SRAM write data
+     - met
+   * - Flat insertion delay and skew, SS
+     - 785.2 ps and 239.0 ps
+     - 590 ps and 100 ps
+   * - Data slew, SS
+     - 31 pins, worst 368 ps
+     - 320 ps
+   * - Static IR drop, top
+     - 2.17% on ``VDD`` (``VSS`` 1.85%, met)
+     - 2%
+   * - Quarter-load power
+     - 47.4% of full load (run 16's top)
+     - 40%
+   * - Flat timing, ``make check-timing``
+     - Hold -9.4 ps at SS (``host_data[146]`` into the feeder) and -10.2 ps
+       at FF, in ``func``
+     - met
+
+Setup at every corner, hold at SS and TT, the port registers' spread, clock
+slew, port buffers, routing layers, DRC on the windows checked, LVS,
+equivalence and the gate-level tests pass in run 17's sign-off. Flat timing
+reads a hold miss on a host input that sign-off passes at +17.9 ps, and the
+difference has not been traced. Each open item stands in the sign-off list of
+open items with its figure.

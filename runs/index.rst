@@ -25,6 +25,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 14     sae       GDS, sign-off   28e3b02  -200.4  -562.3   -42.4    0         0       363,805   `top-m7`_
 15     sae_tile  GDS, sign-off   5554b7f  +4.7    0        +3.1     0         0       18,414    `tile-outline`_
 16     sae       GDS, sign-off   3124575  +0.3    0        -43.3    0         0       357,448   `top-gates`_
+17     sae       GDS, sign-off   970b23f  +3.1    0        -23.1    0         0       357,448   `top-ports`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -47,6 +48,9 @@ Run 16's figures are from its sign-off run (flow of 3124575 to detailed route,
 197f3be from the ECO stage); its WNS is the flow's own extraction after the
 ECO stage (sign-off meets setup), its area the outline in um2, and its DRC
 figure the router's.
+Run 17's figures are from its sign-off run (flow of 970b23f to detailed route,
+aa17bc9 from the ECO stage); its WNS is the flow's own extraction after the ECO
+stage, its area the outline in um2, and its DRC figure the router's.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -63,5 +67,6 @@ figure the router's.
 .. include:: top-m7.rst
 .. include:: tile-outline.rst
 .. include:: top-gates.rst
+.. include:: top-ports.rst
 .. include:: reset-review.rst
 .. include:: flat-hold.rst

@@ -9,61 +9,66 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 16, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 17, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
 The tile is signed off: its run 15 ends SIGNOFF PASS (27 checks passed),
-at its outline goal. The top is **not signed off**. Its run 16, built on
-run 15's tile, now meets setup at every corner and passes 25 checks, lvs,
-routing, gate-level tests and the outline goal among them. It misses hold at
-FF by 43.3 ps, its request-port skew, data slew and IR drop are over their
-limits, and its clock tree arrives later than the flat budget allows. The
-RTL is frozen (see RTL freeze).
+at its outline goal. The top is **not signed off**. Its run 17, built on
+run 15's tile, meets setup at every corner, passes its request-port skew and
+25 checks, lvs, routing, drc, gate-level tests and the outline goal among
+them. It misses hold at FF by 23.1 ps where tile outputs reach the SRAMs,
+31 data pins are over the slew limit, the IR drop on VDD is 2.17% against
+2%, and its clock tree arrives later than the flat budget allows. The RTL is
+frozen (see RTL freeze).
 
 ## Targets and results
 
 Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
 and final stages of commit 197f3be) and its sign-off run. Top figures come
-from run 16 (commit 3124575 to detailed route, the ECO and final stages of
-commit 197f3be, on run 15's tile) and its sign-off run. Bench and mutant
+from run 17 (commit 970b23f to detailed route, the ECO and final stages of
+commit aa17bc9, on run 15's tile) and its sign-off run. Bench and mutant
 figures come from the landing run of the commit that carries this README. The
-runs are described in `runs/`. The tile's clock-tree script changed after
-run 15's tree only in parts that the tile does not reach.
+runs are described in `runs/`. The clock-tree, global-route, ECO and final
+scripts changed after run 15 only in parts that the tile does not reach or
+that its settings leave off. Since run 17's tree was built, the tree stage
+names its delay nets apart from their buffers.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | met at SS, TT and FF after 398 SLVT swaps of the ECO stage (-38.8 ps routed; run 14 -200.4 ps) | run 16, sign-off | met |
-| Hold, top | met | -43.3 ps at FF (877 endpoints), -0.7 ps at TT (1), SS met, after 976 RVT swaps | run 16, sign-off | open |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 862.0 ps and 306.4 ps flat at SS (`make check-clock`, run 15 tile in run 16 top, both extracted; runs 13 and 14: 960.4 and 420.5 ps) | runs 15 and 16 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top passes (run 16; run 14 176.1 ps) | runs 15 and 16, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 143.0 ps at SS, 835 of 2,694 port registers over (run 16) | sign-off | open at the top |
-| Slew of data pins | 320 ps | tile passes (run 15); top 180 pins at SS, worst 425 ps, on placement buffers of long bus nets (run 16) | sign-off | open at the top |
-| Port buffers | every port buffered | tile passes (run 15); top passes (run 16, a buffer ahead of each `scan_out`) | sign-off | met |
-| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 and 16, sign-off | met |
-| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 16, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 16, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 4.16% on VSS and 3.49% on VDD at the register-tree root at the west edge (run 16; run 14 2.80% over tile 1) | runs 15 and 16, sign-off | open at the top |
-| RTL against the final netlist | proved | passes at both levels | runs 15 and 16, sign-off | met |
-| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 16) | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 16) | sign-off | met |
-| SLVT share | at most 32% | 2.9% over both levels (625,001 cells) | `make check-gating`, run 15 tile and run 16 top | met |
-| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 16 | met |
-| Idle power | at most 15% of full load | 14.9% of 146.9 mW (21.9 mW) | `make check-power`, run 7 tile and run 12 top, extracted | met, by 0.1 point |
-| Quarter-load power | at most 40% of full load | 47.2% (69.3 mW) | same | open |
+| Setup at SS with 5% OCV, top | met | met at SS, TT and FF (+3.1 ps at SS) after 127 SLVT swaps of the ECO stage (-23.6 ps routed) | run 17, sign-off | met |
+| Hold, top | met | -23.1 ps at FF on 171 endpoints, nearly all tile outputs into SRAM inputs; SS and TT met; after 940 RVT swaps (run 16: -43.3 ps, 877 endpoints) | run 17, sign-off | open |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 785.2 ps and 239.0 ps flat at SS (`make check-clock`, run 15 tile in run 17 top, both extracted; run 16: 862.0 and 306.4 ps) | runs 15 and 17 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 46.0 ps (run 17) | runs 15 and 17, sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 42.5 ps at SS, 43.8 ps at TT, 41.9 ps at FF (run 17; run 16 143.0 ps) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top 31 pins at SS, worst 368.3 ps, 3 at TT (run 17; run 16 180 pins, 425 ps) | sign-off | open at the top |
+| Port buffers | every port buffered | tile passes (run 15); top passes (run 17, a buffer ahead of each `scan_out`) | sign-off | met |
+| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 17, sign-off | met |
+| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 17, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 17, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.85% on VSS and 2.17% on VDD, both at tile 3's node (run 17; run 16 4.16% and 3.49%) | runs 15 and 17, sign-off | open at the top (VDD) |
+| RTL against the final netlist | proved | passes at both levels | runs 15 and 17, sign-off | met |
+| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 17) | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 17) | sign-off | met |
+| SLVT share | at most 32% | 2.8% over both levels (630,764 cells) | `make check-gating`, run 15 tile and run 17 top | met |
+| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 17 | met |
+| Idle power | at most 15% of full load | 14.7% of 154.0 mW (22.6 mW) | `make check-power`, run 15 tile and run 16 top, extracted | met, by 0.3 point |
+| Quarter-load power | at most 40% of full load | 47.4% (73.0 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
-| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 15); top passes (run 16) | sign-off, landing run | met |
+| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 15); top passes (run 17) | sign-off, landing run | met |
 | Row channels | at most 12 um | 10.80 um each | floorplan check, runs 12 and 14 | met |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
-their extracted parasitics of run 7's tile and run 12's top, with the bench's
-activity; the check was not run on later runs. The breakdown by unit and class
-(`runs/`, power by unit) puts 71.6% of idle power in the clock tree above the
-gates. Flat timing (`make check-timing` on runs 15 and 16) reads setup -15.3 ps
-at SS on tile inputs from the feeder, which sign-off through the tile's views
-passes, and hold -20.6 ps at FF, which the views read as -43.3 ps.
+their extracted parasitics of run 15's tile and run 16's top, with the bench's
+activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
+12) puts 71.6% of idle power in the clock tree above the gates. Flat timing
+(`make check-timing` on runs 15 and 17) meets setup and reads hold -9.4 ps at
+SS and -10.2 ps at FF, where sign-off through the tile's views reads -23.1 ps
+at FF. The IR drop at the top's tile nodes comes from the analysis's picture
+of a tile, whose whole current enters at the centres of its supply pins
+(`runs/`, top with a request-port trunk).
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -74,9 +79,9 @@ Open items stand in `signoff/pending` with their figures.
 | Level | Outline | Utilization | Cells | Flops |
 |---|---|---|---|---|
 | `sae_tile` | 109.3 x 168.5 um (run 15) | 65.9% routed | 69,313 placed cells | 16,703 |
-| `sae` | 488.2 x 732.2 um (run 16) | 53.7% at floorplan, tiles and SRAMs at full area | 97,108 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
+| `sae` | 488.2 x 732.2 um (run 17) | 53.7% at floorplan, tiles and SRAMs at full area | 102,871 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 15's tile and run 16's top (generated by the final stage of the flow).
+The pictures are of run 15's tile and run 17's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -111,7 +116,11 @@ routed tile's views under every stage of the top. The ECO stage moves cells of
 failing paths between threshold voltages on the routed database (SLVT for
 setup, RVT for hold), which changes no wire. Its slew and hold repair with an incremental
 route ahead of the swaps (`eco_route`) is off, because the router's first pass
-reroutes the whole block; no trial of it has finished a detailed route. Stages rerun when the content of
+reroutes the whole block; no trial of it has finished a detailed route. At
+the top, the clock-tree stage hangs the request ports' clock gates and their
+ungated registers on a trunk of their own from the `clk` pin, delayed to the
+other registers' mean arrival (`flow/cts_ports.tcl`), and repairs slew once
+with signal wires at the capacitance of a full bus. Stages rerun when the content of
 their inputs changes. Outputs go to `build/`; the sign-off configurations take
 the build folder as `-D flow=FOLDER`.
 
@@ -120,12 +129,12 @@ The project's own checks cover what `signoff` does not:
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 16 top: 2.9% SLVT, 98.4% gated |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 17 top: 2.8% SLVT, 98.4% gated |
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 16's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 862.0 ps and 306.4 ps (run 15 tile in run 16 top, both extracted) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 146.9 mW, quarter 47.2%, idle 14.9% (run 7 tile and run 12 top; not run on later runs) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup -15.3 ps (SS, func), hold -10.6 ps (SS, func) and -20.6 ps (FF, func) (run 15 tile and run 16 top) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 785.2 ps and 239.0 ps (run 15 tile in run 17 top, both extracted) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.0 mW, quarter 47.4%, idle 14.7% (run 15 tile and run 16 top) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup met, hold -9.4 ps (SS, func) and -10.2 ps (FF, func), and the four reset synchronizers' first stages unconstrained in every mode (run 15 tile and run 17 top) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
@@ -148,7 +157,7 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 
 The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
-built from run 15's tile and run 16's top (24 files, `VIEWS PASS`); the
+built from run 15's tile and run 17's top (24 files, `VIEWS PASS`); the
 tile's ss and ff Liberty equal the final stage's. The top's SDC now leaves
 the clock ports' driving cell out when views are written, as the tile's does;
 the top's Liberty views have not been compared with flat timing since. The
@@ -158,7 +167,7 @@ neither are its views.
 ## Release 1.0
 
 Release 1.0 is not made. The tile signs off (run 15), but the top does not
-(run 16): the open items and their figures stand in the table above and in
+(run 17): the open items and their figures stand in the table above and in
 `signoff/pending`.
 
 ## Repository
