@@ -170,6 +170,8 @@ What the run shows:
 * IR drop at the tile nodes is the analysis's picture of a tile: all of its
   current enters at its pins' centres. VDD misses by 0.17 points at tile 3,
   in the tile row whose middle lies 5.4 um from the nearest M6 strap (1.1 to
-  3.2 um in the other rows).
+  3.2 um in the other rows). The same estimate as above (tiles' power alone,
+  VSS) reads 1.85% on run 17's grid and 1.72% with M7 straps every 5.4 um as
+  well, so M7 alone does not give the margin; it was not built.
 * The flat clock improved with the trunk but is far from its budget, since
   the trunk to the tile pins is unchanged.
