@@ -517,8 +517,7 @@ and 17, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
 top's), chain 8 holds 6,078 and chain 9 holds 89, so a load of the longest
 chain takes 83.6 us. Chains 0 to 7 and 9 deliver their data inverted at
 ``scan_out``, and chain 8 does not. ``make check-scanshift`` shifted a pattern
-through all ten chains of run 16 with run 15's tile and found no bit wrong.
-The same check on run 17 has not completed. The delivery contains no test
+through all ten chains of run 17 with run 15's tile and found no bit wrong. The delivery contains no test
 patterns.
 
 Status
