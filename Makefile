@@ -18,12 +18,14 @@ SDC_sae ?= constraints/sae_func.sdc
 TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
 
-# The top is placed, clocked and routed on the tile's views after its clock tree, so
-# that it can go ahead while the tile is routed, and its final stage (extraction, timing
-# and GDS) reads the views of the routed tile. TILE_VIEWS_FROM=place gives the views of
+# The top is placed, clocked and routed on the routed tile's views. TILE_VIEWS_FROM=cts
+# gives the views of the tile after its clock tree, so that the top can go ahead while
+# the tile is routed; its ECO and final stages still read the routed tile's views. Those
+# earlier views put tile outputs up to 13 ps later at FF than the routed tile's (run 17),
+# which hold repair at the top then counted on. TILE_VIEWS_FROM=place gives the views of
 # the placed tile, whose clock pin still drives every sink unbuffered and so serves the
-# top's placement only; final puts the routed tile's views under every stage.
-TILE_VIEWS_FROM ?= cts
+# top's placement only.
+TILE_VIEWS_FROM ?= final
 FINAL_VIEWS := $(TILE)/final_views
 ifeq ($(TILE_VIEWS_FROM),place)
 VIEWS := $(TILE)/abstract

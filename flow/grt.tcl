@@ -16,6 +16,36 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# Hold guard on the SRAM clock pins for the repairs of this stage alone (the sign-off SDC
+# is unchanged), where the settings give one: see sram_hold_uncertainty_ps
+if {[info exists sram_hold_uncertainty_ps]} {
+  set sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $sram_masters} {
+      lappend sram_clock_pins [sta::find_pin [[$inst findITerm clk] getName]]
+    }
+  }
+  if {![llength $sram_clock_pins]} {
+    error "sram_hold_uncertainty_ps is set, but no SRAM of $sram_masters is placed"
+  }
+  set_clock_uncertainty -hold $sram_hold_uncertainty_ps $sram_clock_pins
+}
+
+# Slew repair, with the layer capacitance scaled where the settings give a scale: see
+# slew_repair_capacitance_scale
+proc repair_slew {} {
+  global slew_repair_capacitance_scale
+  if {[info exists slew_repair_capacitance_scale]} {
+    scale_layer_capacitance $slew_repair_capacitance_scale
+    estimate_parasitics -global_routing
+  }
+  repair_design -slew_margin 20 -cap_margin 10
+  if {[info exists slew_repair_capacitance_scale]} {
+    scale_layer_capacitance 1.0
+    estimate_parasitics -global_routing
+  }
+}
+
 # Total overflow from the last congestion table in a global route log. The table is
 # printed only with -verbose.
 proc overflow {file} {
@@ -51,7 +81,7 @@ if {$first_overflow != 0} {
 # Repair on global-route parasitics
 # The margin covers the gap between these parasitics and the extracted ones, which put
 # one long net 4% over the slew limit
-repair_design -slew_margin 20 -cap_margin 10
+repair_slew
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
@@ -65,7 +95,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 if {$keep} {
-  repair_design -slew_margin 20 -cap_margin 10
+  repair_slew
 }
 global_route -start_incremental
 detailed_placement

@@ -62,6 +62,26 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
 set_wire_rc -clock -layer M5
 
+# The layer RC above, with every layer's capacitance scaled; a scale of 1 restores it
+proc scale_layer_capacitance {scale} {
+  global platform
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  set layers 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+      incr layers
+    }
+  }
+  if {$layers != 7} {
+    error "setRC.tcl gave $layers metal layers with resistance and capacitance, not 7 (M1 to M7)"
+  }
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance [expr {1.47030E-01 * $scale}]
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance [expr {1.47030E-01 * $scale}]
+}
+
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*]
 
 # Traces a clock pin's net back through gates and buffers to its port.

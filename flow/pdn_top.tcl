@@ -31,6 +31,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # through tens of um of M1 (run 12: 114 mV at a clock gate beside tile 2).
 define_pdn_grid -name tiles -macro -cells sae_tile -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M5 M6}
+# Over each tile the M6 straps keep the core grid's width and pitch but are shifted so
+# that one pair runs across the tile's middle, where the tile's M5 supply pins have
+# their centres: the drop on a tile row grew with its middle's distance from the nearest
+# M6 strap (run 17, VDD: 1.50% at 1.0 um, 1.64% at 1.2, 1.96% at 3.2, 2.17% at 5.3).
+# An M6 stripe of a macro grid replaces the core grid's M6 over the macro. Its offset
+# counts from the tile's lower edge to the first strap's centre.
+set tile_height [expr {[[[ord::get_db] findMaster sae_tile] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m6_pair_centre [expr {($m6_strap_width + 0.096) / 2}]
+set tile_m6_offset [expr {fmod($tile_height / 2 - $m6_pair_centre, $upper_strap_pitch)}]
+add_pdn_stripe -grid tiles -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $upper_strap_pitch -offset $tile_m6_offset
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 define_pdn_grid -name srams -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid srams -layers {M4 M5}
