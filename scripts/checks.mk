@@ -124,17 +124,26 @@ check-timing:
 
 # Forty buffers inside a tile, on a path between two of its flops, which no view of the tile shows.
 # The changed tile has no extraction, so its wires are estimated. Every copy must miss setup.
+# At the top, the buffer ahead of a reset synchronizer's first stage becomes an inverter (same
+# nets, so the top keeps its extraction): that D must be listed as unconstrained, not counted
+# as a first stage that a reset port reaches through buffers alone.
 check-timing-negative:
 	@rm -rf $(CHECKS)/timing_negative
 	@mkdir -p $(CHECKS)/timing_negative
 	test -f $(TIMING_TILE_DB) || { echo "TIMING NEGATIVE FAIL: no tile database $(TIMING_TILE_DB)"; exit 1; }
+	test -f $(TIMING_TOP_DB) || { echo "TIMING NEGATIVE FAIL: no top database $(TIMING_TOP_DB)"; exit 1; }
 	IN_DB=$(TIMING_TILE_DB) OUT_DB=$(CHECKS)/timing_negative/sae_tile.odb \
 	  $(CHECKS_OPENROAD) scripts/timing_negative.tcl > $(CHECKS)/timing_negative/buffers.log 2>&1
+	mkdir -p $(CHECKS)/timing_negative/top
+	for corner in ss ff; do ln -sf $(abspath $(dir $(TIMING_TOP_DB)))/final_$$corner.spef $(CHECKS)/timing_negative/top/; done
+	IN_DB=$(TIMING_TOP_DB) OUT_DB=$(CHECKS)/timing_negative/top/final.odb \
+	  $(CHECKS_OPENROAD) scripts/timing_negative_reset.tcl > $(CHECKS)/timing_negative/reset.log 2>&1
 	! TIMING_ALLOW_ESTIMATE=1 TIMING_SESSIONS=ss:func scripts/timing.sh $(CHECKS)/timing_negative/sae_tile.odb \
-	  $(TIMING_TOP_DB) $(CHECKS)/timing_negative/run
+	  $(CHECKS)/timing_negative/top/final.odb $(CHECKS)/timing_negative/run
 	grep -x "TIMING FAIL: negative slack" $(CHECKS)/timing_negative/run/ss_func.log
+	grep -x 'u_core_reset_sync.first_stage$$_DFF_P_/D' $(CHECKS)/timing_negative/run/reports/ss_func_unconstrained.list
 	victim=$$(sed -n 's/^victim \([^ ]*\), .*/\1/p' $(CHECKS)/timing_negative/buffers.log | tr -d '\\'); \
 	tr -d '\\' < $(CHECKS)/timing_negative/run/reports/ss_func_setup_violators.txt | \
 	  awk -v victim="u_tile/$$victim" 'index($$1, victim) && $$5 + 0 < -500 && !seen[$$1]++ {print; n++} \
 	    END {print n + 0 " of 8 copies of " victim " miss setup by more than 500 ps"; exit n != 8}'
-	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy"
+	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy, and a reset first stage behind an inverter was listed as unconstrained"

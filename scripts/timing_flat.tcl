@@ -398,9 +398,37 @@ foreach {name pin} [array get ::clock_arrival::chosen] {
 }
 
 # Endpoints without a check and register clock pins without a clock. The first stage of a
-# reset synchronizer takes rst_n or presetn, which the SDC bounds by set_max_delay alone, and
-# a flop whose D is tied has no path at all. Both are counted apart. The rest are listed for
-# the comparison across modes, because OpenSTA stops the clock at every clock gate in shift.
+# reset synchronizer takes rst_n or presetn, which the SDC bounds by set_max_delay alone,
+# and a flop whose D is tied has no path at all. Both are counted apart. The rest are
+# listed for the comparison across modes, because OpenSTA stops the clock at every clock
+# gate in shift. The reset ports reach the first stages through the input buffers that
+# the flow adds at each port, and hold buffers: a D that a reset port reaches through
+# buffers alone counts as a first stage, and one reached through any other cell does not.
+proc port_through_buffers {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+      return [lmap port [get_ports -quiet -of_objects $net] {get_full_name $port}]
+    }
+    if {[llength $drivers] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      return ""
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects $inputs]
+    if {$net eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
 check_setup -verbose -unconstrained_endpoints > $reports/${session}_unconstrained.txt
 check_setup -verbose -no_clock > $reports/${session}_no_clock.txt
 set tied 0
@@ -417,14 +445,13 @@ foreach line [split [read [open $reports/${session}_unconstrained.txt]] "\n"] {
   }
   set net [get_nets -quiet -of_objects $pin]
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set ports [lmap port [get_ports -quiet -of_objects $net] {get_full_name $port}]
   set cell ""
   if {[llength $drivers] == 1} {
     set cell [get_cells -quiet -of_objects $drivers]
   }
   if {$cell ne "" && [string match TIE* [get_property $cell ref_name]]} {
     incr tied
-  } elseif {[llength $drivers] == 0 && $ports in {rst_n presetn}} {
+  } elseif {[port_through_buffers $net] in {rst_n presetn}} {
     incr from_reset
   } else {
     lappend unconstrained $name
