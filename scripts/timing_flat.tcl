@@ -413,8 +413,12 @@ proc port_through_buffers {net} {
     if {[llength $drivers] != 1} {
       return ""
     }
-    set cell [get_cells -of_objects $drivers]
-    if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+    # A driver without a Liberty cell (a hierarchical instance's pin) ends the trace, and
+    # so does any query that fails: the D then counts as unconstrained
+    if {[catch {
+      set cell [get_cells -of_objects $drivers]
+      set buffer [get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]
+    }] || !$buffer} {
       return ""
     }
     set inputs [get_pins -of_objects $cell -filter "direction == input"]
