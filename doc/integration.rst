@@ -308,8 +308,8 @@ Power
 -----
 
 Standard-cell power of both levels, from ``make check-power`` on run 15's
-tile and run 16's top with extracted parasitics, at the typical corner, with
-the testbench's activity. The check has not been run on run 17's top.
+tile and run 17's top with extracted parasitics, at the typical corner, with
+the testbench's activity (run 16's top read 154.0, 73.0 and 22.6 mW).
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +324,23 @@ the testbench's activity. The check has not been run on run 17's top.
    * - Full
      - Workload run, four records per cycle
      - 120.7 mW
-     - 33.3 mW
-     - 154.0 mW
+     - 34.6 mW
+     - 155.3 mW
      - 100%
      - Reference
    * - Quarter
      - One record per cycle, uniform addresses
      - 53.1 mW
-     - 20.0 mW
-     - 73.0 mW
-     - 47.4%
+     - 20.7 mW
+     - 73.8 mW
+     - 47.5%
      - 40%, missed
    * - Idle
      - Clock running, all batches flushed
      - 17.7 mW
-     - 4.9 mW
-     - 22.6 mW
-     - 14.7%
+     - 5.2 mW
+     - 22.9 mW
+     - 14.8%
      - 15%, met
 
 These figures leave out the 24 SRAMs. Most of the idle power is the part of
@@ -545,7 +545,7 @@ each with run 17's figure:
      - 2.17% on ``VDD`` (``VSS`` 1.85%, met)
      - 2%
    * - Quarter-load power
-     - 47.4% of full load (run 16's top)
+     - 47.5% of full load (run 17's top)
      - 40%
    * - Flat timing, ``make check-timing``
      - Hold -9.4 ps at SS (``host_data[146]`` into the feeder) and -10.2 ps

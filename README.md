@@ -51,8 +51,8 @@ names its delay nets apart from their buffers.
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 17) | sign-off | met |
 | SLVT share | at most 32% | 2.8% over both levels (630,764 cells) | `make check-gating`, run 15 tile and run 17 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 17 | met |
-| Idle power | at most 15% of full load | 14.7% of 154.0 mW (22.6 mW) | `make check-power`, run 15 tile and run 16 top, extracted | met, by 0.3 point |
-| Quarter-load power | at most 40% of full load | 47.4% (73.0 mW) | same | open |
+| Idle power | at most 15% of full load | 14.8% of 155.3 mW (22.9 mW) | `make check-power`, run 15 tile and run 17 top, extracted | met, by 0.2 point |
+| Quarter-load power | at most 40% of full load | 47.5% (73.8 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
@@ -61,7 +61,7 @@ names its delay nets apart from their buffers.
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
-their extracted parasitics of run 15's tile and run 16's top, with the bench's
+their extracted parasitics of run 15's tile and run 17's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
 12) puts 71.6% of idle power in the clock tree above the gates. Flat timing
 (`make check-timing` on runs 15 and 17) meets setup and reads hold -9.4 ps at
@@ -108,19 +108,26 @@ test` and every sign-off target.
 | `make check-floorplan-tile`, `check-floorplan-top` | Floorplan and scan targets of a placed level |
 | `make checks` | The project checks below, each also with a `-negative` target that feeds it a bad input |
 
-The top is placed, clocked and routed on the tile's views after its clock
-tree, so that it can go ahead while the tile routes, and its ECO and final
-stages read the routed tile's views. Both views obstruct the tile's whole
-outline, so the two LEFs are the same. `TILE_VIEWS_FROM=final` puts the
-routed tile's views under every stage of the top. The ECO stage moves cells of
+The top is placed, clocked and routed on the routed tile's views.
+`TILE_VIEWS_FROM=cts` gives it the tile's views after its clock tree instead,
+so that the top can go ahead while the tile routes; its ECO and final stages
+then still read the routed tile's views. Those earlier views put tile
+outputs up to 13 ps later at FF than the routed tile does. Both views
+obstruct the tile's whole outline, so the two LEFs are the same. The ECO stage moves cells of
 failing paths between threshold voltages on the routed database (SLVT for
 setup, RVT for hold), which changes no wire. Its slew and hold repair with an incremental
-route ahead of the swaps (`eco_route`) is off, because the router's first pass
-reroutes the whole block; no trial of it has finished a detailed route. At
+route ahead of the swaps (`eco_route`) is off, because the router works on
+the whole block however few nets changed: a trial on run 17's top took 78
+minutes at 4 threads for its first pass and was stopped in its second. At
 the top, the clock-tree stage hangs the request ports' clock gates and their
 ungated registers on a trunk of their own from the `clk` pin, delayed to the
 other registers' mean arrival (`flow/cts_ports.tcl`), and repairs slew once
-with signal wires at the capacitance of a full bus. Stages rerun when the content of
+with signal wires at the capacitance of a full bus. Global route repairs slew
+with every layer's capacitance at 1.45 times the kit's, and its timing
+repairs give the SRAM clock pins 50 ps of hold uncertainty, which the
+sign-off SDC does not, since the flow's estimate of the tile trunk arrives
+later than the routed trunk (`runs/`, top with M6 straps through the tile
+middles). The top's grid puts one M6 strap pair across each tile's middle. Stages rerun when the content of
 their inputs changes. Outputs go to `build/`; the sign-off configurations take
 the build folder as `-D flow=FOLDER`.
 
@@ -133,7 +140,7 @@ The project's own checks cover what `signoff` does not:
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 17's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 785.2 ps and 239.0 ps (run 15 tile in run 17 top, both extracted) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.0 mW, quarter 47.4%, idle 14.7% (run 15 tile and run 16 top) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.3 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 17 top) |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup met, hold -9.4 ps (SS, func) and -10.2 ps (FF, func), and the four reset synchronizers' first stages unconstrained in every mode (run 15 tile and run 17 top) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
