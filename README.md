@@ -141,7 +141,7 @@ The project's own checks cover what `signoff` does not:
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 785.2 ps and 239.0 ps (run 15 tile in run 17 top, both extracted) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.3 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 17 top) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup met, hold -9.4 ps (SS, func) and -10.2 ps (FF, func), and the four reset synchronizers' first stages unconstrained in every mode (run 15 tile and run 17 top) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup met, hold -9.4 ps (SS, func) and -10.2 ps (FF, func); no unconstrained endpoint in both modes, the four reset synchronizers' first stages counted as such (run 15 tile and run 17 top, check of 55797d3) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
