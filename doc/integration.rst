@@ -542,8 +542,9 @@ each with run 17's figure:
      - 31 pins, worst 368 ps
      - 320 ps
    * - Static IR drop, top
-     - 2.17% on ``VDD`` (``VSS`` 1.85%, met)
-     - 2%
+     - 1.48% on both nets (run 18, sign-off of ir, slack, electrical and
+       clocks alone; run 17: 2.17% on ``VDD``, 1.85% on ``VSS``)
+     - 2%, met in run 18
    * - Quarter-load power
      - 47.5% of full load (run 17's top)
      - 40%

@@ -26,6 +26,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 15     sae_tile  GDS, sign-off   5554b7f  +4.7    0        +3.1     0         0       18,414    `tile-outline`_
 16     sae       GDS, sign-off   3124575  +0.3    0        -43.3    0         0       357,448   `top-gates`_
 17     sae       GDS, sign-off   970b23f  +3.1    0        -23.1    0         0       357,448   `top-ports`_
+18     sae       GDS, sign-off   a98ab11  -25.3   -39.7    -1.2     0         0       357,448   `top-tile-straps`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -51,6 +52,9 @@ figure the router's.
 Run 17's figures are from its sign-off run (flow of 970b23f to detailed route,
 aa17bc9 from the ECO stage); its WNS is the flow's own extraction after the ECO
 stage, its area the outline in um2, and its DRC figure the router's.
+Run 18's figures are from a sign-off run of ir, slack, electrical and clocks
+alone (flow of a98ab11 throughout); its area is the outline in um2 and its
+DRC figure the router's (no sign-off drc).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -70,3 +74,4 @@ stage, its area the outline in um2, and its DRC figure the router's.
 .. include:: top-ports.rst
 .. include:: reset-review.rst
 .. include:: flat-hold.rst
+.. include:: top-tile-straps.rst

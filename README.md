@@ -13,12 +13,18 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 The tile is signed off: its run 15 ends SIGNOFF PASS (27 checks passed),
 at its outline goal. The top is **not signed off**. Its run 17, built on
-run 15's tile, meets setup at every corner, passes its request-port skew and
-25 checks, lvs, routing, drc, gate-level tests and the outline goal among
-them. It misses hold at FF by 23.1 ps where tile outputs reach the SRAMs,
-31 data pins are over the slew limit, the IR drop on VDD is 2.17% against
-2%, and its clock tree arrives later than the flat budget allows. The RTL is
-frozen (see RTL freeze).
+run 15's tile, is the last with a whole sign-off run: it meets setup at every
+corner, passes its request-port skew and 25 checks, lvs, routing, drc,
+gate-level tests and the outline goal among them. It misses hold at FF by
+23.1 ps where tile outputs reach the SRAMs, 31 data pins are over the slew
+limit, the IR drop on VDD is 2.17% against 2%, and its clock tree arrives
+later than the flat budget allows. Run 18 (flow of a98ab11, the flow that
+this README describes) was signed off on ir, slack, electrical and clocks
+alone, for want of time: IR drop passes (VSS 1.48%, VDD 1.48%), clocks
+pass, hold misses by 1.2 ps at FF on two endpoints, 5 data pins are over the
+slew limit, and setup, met in run 17, now misses by 25.3 ps at SS on two
+clock-gate enables (`runs/`, top with M6 straps through the tile middles).
+The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -45,7 +51,7 @@ names its delay nets apart from their buffers.
 | Port buffers | every port buffered | tile passes (run 15); top passes (run 17, a buffer ahead of each `scan_out`) | sign-off | met |
 | Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 17, sign-off | met |
 | DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 17, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 17, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.85% on VSS and 2.17% on VDD, both at tile 3's node (run 17; run 16 4.16% and 3.49%) | runs 15 and 17, sign-off | open at the top (VDD) |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 18, sign-off of ir, slack, electrical and clocks alone; run 17 1.85% and 2.17%) | runs 15 and 18, sign-off | met at the top in run 18's partial sign-off |
 | RTL against the final netlist | proved | passes at both levels | runs 15 and 17, sign-off | met |
 | Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 17) | sign-off | met |
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 17) | sign-off | met |
@@ -69,6 +75,19 @@ SS and -10.2 ps at FF, where sign-off through the tile's views reads -23.1 ps
 at FF. The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
+
+Run 18's sign-off of ir, slack, electrical and clocks alone (`signoff run
+signoff/sae.toml -D flow=build/flow18 --only ir,slack,electrical,clocks`,
+14 jobs, 22 minutes; no whole sign-off run, so not recorded in
+`runs/signoff.csv`):
+
+| Target | Limit | Run 17 (whole sign-off) | Run 18 (ir, slack, electrical, clocks) |
+|---|---|---|---|
+| Setup, top | met | +3.1 ps at SS | -25.3 ps at SS on 2 endpoints (clock-gate enables) |
+| Hold, top | met | -23.1 ps at FF, 171 endpoints | -1.2 ps at FF (2 endpoints), -0.3 ps at TT (1) |
+| Slew of data pins, top | 320 ps | 31 pins at SS, worst 368.3 ps | 5 pins at SS, worst 373.0 ps; 1 at TT |
+| Static IR drop, top | 2% | VSS 1.85%, VDD 2.17% | VSS 1.48%, VDD 1.48% |
+| Clocks (port skew, clock slew) | see above | pass | pass, 16 of 16 |
 
 Open items stand in `signoff/pending` with their figures.
 
