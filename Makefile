@@ -196,6 +196,7 @@ $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),final,eco)))
 $(TILE)/eco.odb $(TOP)/eco.odb $(TILE)/final.odb $(TOP)/final.odb: | $(LIBS)
 $(TILE)/eco.sig $(TOP)/eco.sig $(TILE)/final.sig $(TOP)/final.sig: flow/rvt.tcl
 $(TILE)/eco.sig $(TOP)/eco.sig: flow/eco_route.tcl
+$(TOP)/eco.sig: flow/eco_sae.tcl
 
 # The final stage writes the tile's views, one corner per session
 $(TILE)/final.sig: flow/lef_outline.tcl

@@ -12,6 +12,9 @@ set summary $::env(OUT)/eco_summary.txt
 # changed, which costs about as much as the route stage's first pass.
 source $::env(SETTINGS)
 source $::env(FLOW_DIR)/backend_$::env(LEVEL).tcl
+if {[file exists $::env(FLOW_DIR)/eco_$::env(LEVEL).tcl]} {
+  source $::env(FLOW_DIR)/eco_$::env(LEVEL).tcl
+}
 if {![info exists eco_route]} {
   set eco_route 0
 }

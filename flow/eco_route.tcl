@@ -1,6 +1,9 @@
 # Slew and hold buffers on the routed database, legalized and routed incrementally
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/backend_$level.tcl
+if {[file exists $::env(FLOW_DIR)/eco_$level.tcl]} {
+  source $::env(FLOW_DIR)/eco_$level.tcl
+}
 source $::env(FLOW_DIR)/rvt.tcl
 set block [ord::get_db_block]
 set summary $out/eco_summary.txt
@@ -21,8 +24,17 @@ if {![info exists eco_repairs]} {
 if {![info exists eco_slew_margin]} {
   set eco_slew_margin 10
 }
+if {![info exists eco_slew_buffer]} {
+  set eco_slew_buffer BUFx6f_ASAP7_75t_L
+}
+if {![info exists eco_skew_steps]} {
+  set eco_skew_steps 3
+}
 if {![info exists eco_cap_margin]} {
   set eco_cap_margin 10
+}
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
 }
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
@@ -51,6 +63,165 @@ proc slew_violators {corner} {
     }
   }
   return [list $count $worst]
+}
+
+# Nets whose slew repair left them over the limit get a buffer at their driver, which
+# then drives the net's wire and loads. Run 18's last violators were driven by a tile's
+# output pin, which cannot be resized, or by small inverters across 100 um and more;
+# repair_design had left them as they were.
+proc buffer_slew_violators {} {
+  global eco_slew_buffer
+  set block [ord::get_db_block]
+  set done {}
+  foreach corner $::corners {
+    slew_violators $corner
+    set handle [open $::out/eco_slew_$corner.txt]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)\s*$} $line -> name term]} {
+        continue
+      }
+      set inst [$block findInst [regsub -all {[][]} $name {\\&}]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+        error "slew violator $name/$term is not in the database"
+      }
+      set net [[$inst findITerm $term] getNet]
+      if {[dict exists $done [$net getName]]} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || [llength [$net getBTerms]]} {
+        error "net [$net getName] of slew violator $name/$term has no cell output as its driver"
+      }
+      lassign [$driver getAvgXY] found x y
+      if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+          lappend loads [sta::find_pin [$iterm getName]]
+        }
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      # Named here: without a name, the command stopped the session (signal 11) on a net
+      # with one load
+      set tag eco_slew_[dict size $done]
+      insert_buffer -buffer_cell $eco_slew_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
+        -buffer_name $tag -net_name ${tag}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict set done [$net getName] 1
+      utl::info FLW 4 "slew violator $name/$term: buffer $eco_slew_buffer at the driver [$driver getName]"
+    }
+  }
+  set report [open $::summary a]
+  puts $report "  [dict size $done] nets of slew violators buffered at their drivers"
+  close $report
+}
+
+# Useful skew for the enables of clock gates: where the worst setup path at SS ends on a
+# clock gate's enable, a delay buffer goes ahead of that gate's clock pin. Run 18's last
+# setup misses ran from a register at the end of the top's register tree into the
+# enables of two regional gate copies on the early trunk, across the die on SLVT cells.
+# A buffer is kept only if the endpoint gains, setup at SS gets no worse, and hold at
+# each corner stays at its floor (its worst slack, or 0 where that was met), so the
+# gate's registers pay for it only where they had slack.
+proc worst_ps {corner type} {
+  return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
+}
+
+proc endpoint_ps {pin} {
+  set ends [find_timing_paths -path_delay max -scenes ss -to $pin -endpoint_path_count 1]
+  return [expr {[llength $ends] ? 1e12 * [[lindex $ends 0] slack] : 1e9}]
+}
+
+proc delay_gate_clocks {} {
+  global eco_setup_margin eco_skew_steps delay_buffer
+  set block [ord::get_db_block]
+  set kept 0
+  set tried {}
+  while 1 {
+    set target ""
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 50 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      if {1e12 * [$path_end slack] >= $eco_setup_margin} {
+        break
+      }
+      set pin [[$path_end path] pin]
+      set name [get_full_name $pin]
+      if {![regexp {^(.*)/ENA$} $name]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[dict exists $tried [$inst getName]] && [dict get $tried [$inst getName]] >= $eco_skew_steps} {
+        continue
+      }
+      set target $inst
+      set endpoint $pin
+      break
+    }
+    if {$target eq ""} {
+      break
+    }
+    dict incr tried [$target getName]
+    set before [endpoint_ps $endpoint]
+    set setup_floor [worst_ps ss max]
+    set floors {}
+    foreach corner $::corners {
+      dict set floors $corner [expr {min(0.0, [worst_ps $corner min])}]
+    }
+    set clock [$target findITerm CLK]
+    set original [$clock getNet]
+    set tag eco_skew_$kept
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list [sta::find_pin [$clock getName]]] \
+      -buffer_name $tag -net_name ${tag}_net \
+      -location [list [expr {double([[$target getBBox] xMin]) / [$block getDbUnitsPerMicron]}] \
+                      [expr {double([[$target getBBox] yMin]) / [$block getDbUnitsPerMicron]}]]
+    set added [$clock getNet]
+    set buffer ""
+    foreach iterm [$added getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || $added eq $original} {
+      error "no delay buffer came ahead of [$clock getName]"
+    }
+    set after [endpoint_ps $endpoint]
+    set keep [expr {$after > $before + 1.0 && [worst_ps ss max] >= min($setup_floor, $after)}]
+    foreach corner $::corners {
+      if {[worst_ps $corner min] < [dict get $floors $corner]} {
+        set keep 0
+      }
+    }
+    utl::info FLW 5 [format "delay buffer ahead of %s: enable slack %.1f to %.1f ps, %s" \
+      [$clock getName] $before $after [expr {$keep ? "kept" : "taken out"}]]
+    if {$keep} {
+      incr kept
+    } else {
+      $clock disconnect
+      $clock connect $original
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $added
+      dict set tried [$target getName] $eco_skew_steps
+    }
+  }
+  set report [open $::summary a]
+  puts $report "  $kept delay buffers ahead of clock-gate clock pins, on [dict size $tried] gates tried"
+  close $report
 }
 
 proc report_figures {title} {
@@ -114,10 +285,23 @@ if {$step eq "place"} {
   global_route -start_incremental
   if {"design" in $eco_repairs} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    report_figures "after slew repair, new nets without wires"
+  }
+  if {"slew" in $eco_repairs} {
+    buffer_slew_violators
+    report_figures "after buffering the nets of the last slew violators, new nets without wires"
+  }
+  if {"setup" in $eco_repairs} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    report_figures "after setup repair, new nets without wires"
+  }
+  if {"skew" in $eco_repairs} {
+    delay_gate_clocks
+    report_figures "after delaying the clocks of gates whose enables miss setup, new nets without wires"
   }
   if {"hold" in $eco_repairs} {
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   }
   set cells_added [expr {[llength [$block getInsts]] - $cells_routed}]
   report_figures "after repair, new nets without wires"

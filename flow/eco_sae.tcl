@@ -1,0 +1,19 @@
+# Routing ECO of the top: its settings alone are an input of the ECO stage, so that a
+# change here reruns that stage and not the ones before it
+#
+# Run 18's sign-off left setup at SS 25.3 ps short on two clock-gate-copy enables, hold
+# at FF 1.2 ps short on two host inputs into the feeder, and five pins over the 320 ps
+# slew limit. Swaps alone keep the footprint and could not mend them: the setup path is
+# on SLVT cells already. The repairs run on the routed database's extracted parasitics,
+# and a new net has none until the next extraction, so each margin stands in for its wire.
+set eco_route 1
+set eco_repairs {design slew setup skew hold}
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_setup_margin 8
+set eco_hold_margin 5
+# Nets still over the slew limit after repair_design get this buffer at their driver
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
+# Clock gates whose enables still miss setup at SS get up to this many delay buffers
+# ahead of their clock pins, each kept only where it pays (flow/eco_route.tcl)
+set eco_skew_steps 3
