@@ -36,6 +36,9 @@ if {![info exists eco_cap_margin]} {
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
 }
+if {![info exists eco_skew_margin]} {
+  set eco_skew_margin $eco_setup_margin
+}
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
@@ -129,13 +132,17 @@ proc buffer_slew_violators {} {
   close $report
 }
 
-# Useful skew for the enables of clock gates: where the worst setup path at SS ends on a
-# clock gate's enable, a delay buffer goes ahead of that gate's clock pin. Run 18's last
-# setup misses ran from a register at the end of the top's register tree into the
-# enables of two regional gate copies on the early trunk, across the die on SLVT cells.
-# A buffer is kept only if the endpoint gains, setup at SS gets no worse, and hold at
-# each corner stays at its floor (its worst slack, or 0 where that was met), so the
-# gate's registers pay for it only where they had slack.
+# Useful skew for the enables of clock gates: where a setup path at SS ends on a clock
+# gate's enable with less than eco_skew_margin of slack, a delay buffer goes ahead of
+# that gate's clock pin, up to eco_skew_steps buffers a gate. Run 18's last setup misses
+# ran from registers at the end of the top's register tree (847 ps at SS) into the
+# enables of regional gate copies on the early trunk (600 ps), across the die on SLVT
+# cells. A buffer is kept only if the endpoint gains, setup at SS gets no worse, and hold
+# at each corner stays at its floor (its worst slack, or 0 where that was met), so the
+# gate's registers pay for it only where they had slack. It runs ahead of setup repair,
+# whose new nets have no wires yet: in the first ECO of run 18, enables that setup repair
+# and these buffers had brought to +3.5 to +26.2 ps read -8.9 to -26.5 ps once routed
+# and extracted, hence a margin of the same size.
 proc worst_ps {corner type} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
 }
@@ -146,15 +153,15 @@ proc endpoint_ps {pin} {
 }
 
 proc delay_gate_clocks {} {
-  global eco_setup_margin eco_skew_steps delay_buffer
+  global eco_skew_margin eco_skew_steps delay_buffer
   set block [ord::get_db_block]
   set kept 0
   set tried {}
   while 1 {
     set target ""
-    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 50 \
+    foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
         -endpoint_path_count 1 -sort_by_slack] {
-      if {1e12 * [$path_end slack] >= $eco_setup_margin} {
+      if {1e12 * [$path_end slack] >= $eco_skew_margin} {
         break
       }
       set pin [[$path_end path] pin]
@@ -291,13 +298,13 @@ if {$step eq "place"} {
     buffer_slew_violators
     report_figures "after buffering the nets of the last slew violators, new nets without wires"
   }
+  if {"skew" in $eco_repairs} {
+    delay_gate_clocks
+    report_figures "after delaying the clocks of gates with enables short of the skew margin, new nets without wires"
+  }
   if {"setup" in $eco_repairs} {
     repair_timing -setup -setup_margin $eco_setup_margin
     report_figures "after setup repair, new nets without wires"
-  }
-  if {"skew" in $eco_repairs} {
-    delay_gate_clocks
-    report_figures "after delaying the clocks of gates whose enables miss setup, new nets without wires"
   }
   if {"hold" in $eco_repairs} {
     unset_dont_use $hold_cells

@@ -7,7 +7,7 @@
 # on SLVT cells already. The repairs run on the routed database's extracted parasitics,
 # and a new net has none until the next extraction, so each margin stands in for its wire.
 set eco_route 1
-set eco_repairs {design slew setup skew hold}
+set eco_repairs {design slew skew setup hold}
 set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_setup_margin 8
@@ -16,4 +16,7 @@ set eco_hold_margin 5
 set eco_slew_buffer BUFx6f_ASAP7_75t_L
 # Clock gates whose enables still miss setup at SS get up to this many delay buffers
 # ahead of their clock pins, each kept only where it pays (flow/eco_route.tcl)
-set eco_skew_steps 3
+set eco_skew_steps 5
+# Enables are brought to this slack before setup repair: the first ECO on run 18 lost up to
+# 37 ps on them between its estimate and the routed, extracted database
+set eco_skew_margin 40
