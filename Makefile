@@ -84,12 +84,12 @@ clean-flow:
 	rm -rf $(BUILD)/sae_tile $(BUILD)/sae
 
 # Uncompressed kit Liberty, which ABC needs
-LIBS := $(foreach corner,SS FF,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
+LIBS := $(foreach corner,SS FF TT,$(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(corner)_nldm_211120 \
 	INVBUF_$(vt)_$(corner)_nldm_220122 OA_$(vt)_$(corner)_nldm_211120 SIMPLE_$(vt)_$(corner)_nldm_211120 \
 	SEQ_$(vt)_$(corner)_nldm_220123,$(LIB_DIR)/asap7sc7p5t_$(group).lib)))
 
 # RVT logic, which only the ECO stage's hold swaps use
-LIBS += $(foreach corner,SS FF,$(foreach group,AO_RVT_$(corner)_nldm_211120 INVBUF_RVT_$(corner)_nldm_220122 \
+LIBS += $(foreach corner,SS FF TT,$(foreach group,AO_RVT_$(corner)_nldm_211120 INVBUF_RVT_$(corner)_nldm_220122 \
 	OA_RVT_$(corner)_nldm_211120 SIMPLE_RVT_$(corner)_nldm_211120,$(LIB_DIR)/asap7sc7p5t_$(group).lib))
 
 libs: $(LIBS)
@@ -185,8 +185,13 @@ $(TOP)/place.odb $(TOP)/place.png &: $(TOP)/place.sig
 define later_stage
 $(BUILD)/$(1)/$(2).sig: flow/open.tcl flow/$(2).tcl flow/settings_$(1).tcl $(wildcard flow/backend_$(1).tcl) $$(SDC_$(1)) $(BUILD)/$(1)/$(3).odb
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sig
-	$$(call openroad,$(1),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl,ss ff,$$(SDC_$(1)),$(2))
+	$$(call openroad,$(1),$(BUILD)/$(1)/$(3).odb,flow/$(2).tcl,$$(or $$(CORNERS_$(1)_$(2)),ss ff),$$(SDC_$(1)),$(2))
 endef
+
+# The top's ECO stage also times the typical corner, as sign-off does, with the tile's
+# slow view standing in for its typical one: run 19 met hold at SS and FF and missed it
+# by 0.5 ps at TT on a tile input, where the slow view's hold time meets typical cells
+CORNERS_sae_eco := ss ff tt
 
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),cts,place)))
 $(foreach level,sae_tile sae,$(eval $(call later_stage,$(level),grt,cts)))

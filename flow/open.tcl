@@ -19,8 +19,14 @@ foreach corner $corners {
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+  # A block has slow and fast views only, so its slow view stands in for the typical one,
+  # as in sign-off
   foreach lib $macro_libs {
-    read_liberty -corner $corner [string map [list %c $corner] $lib]
+    set file [string map [list %c $corner] $lib]
+    if {$corner eq "tt" && ![file exists $file]} {
+      set file [string map {%c ss} $lib]
+    }
+    read_liberty -corner $corner $file
   }
 }
 
