@@ -361,6 +361,31 @@
       end
     end
 
+    // Batches that close on their 64th word and by a flush in turn, 34 in
+    // every tile, each closing while the batch before it still owes its
+    // requests. Every marker count is then written while the count of the
+    // batch before it is still to be paid, so a write into the wrong batch's
+    // count ends a flush early or never.
+    for (int round = 0; round < 17; round++) begin
+      for (int beat = 0; beat < 64; beat++)
+        for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 16, 32'hD00);
+      if (round > 0) wait_flush(reads);
+      for (int beat = 0; beat < 40; beat++)
+        for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 4096, 32'h8000);
+      for (int tile = 0; tile < PORTS; tile++) partial_tile_beat(tile, 4096, 32'h8000);
+      flush_engine();
+    end
+    wait_flush(reads);
+
+    // Full batches, each followed by a flush that finds no new record, so
+    // that its marker joins the batch that has just closed and still merges.
+    // With 33 rounds the marker joins every entry of the counts in every tile.
+    for (int round = 0; round < 33; round++) begin
+      for (int beat = 0; beat < 64; beat++)
+        for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 16, 32'hE00);
+      flush_and_wait();
+    end
+
     // Partial blocks in every tile, then a hot key just short of a batch
     for (int i = 0; i < 40; i++) sparse_beat(8, 32'hA00);
     flush_and_wait();
@@ -464,6 +489,9 @@
 
   // Slow credits
   task automatic run_credits();
+    bit [31:0] keys [4];
+    bit [31:0] addends [4];
+
     set_credits(40, 300, 4, 400);
     expect_stalls = 1;
     for (int segment = 0; segment < 4; segment++) begin
@@ -483,6 +511,23 @@
       for (int beat = 0; beat < 64; beat++) tile_beat(tile, 4096, 32'h10000);
     for (int tile = 0; tile < PORTS; tile++)
       for (int beat = 0; beat < 3; beat++) tile_beat(tile, 4096, 32'h10000);
+    flush_and_wait();
+
+    // Again with a batch of four words in rising key order behind the full
+    // one. Its first pass ends on stream B, so the last pass gives B the
+    // first place, and as the places come back one at a time B gets the next
+    // one too. The second B word must then wait for the first A word, whose
+    // keys are all lower.
+    for (int tile = 0; tile < PORTS; tile++)
+      for (int beat = 0; beat < 64; beat++) tile_beat(tile, 4096, 32'h10000);
+    for (int tile = 0; tile < PORTS; tile++)
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          keys[lane] = tile_key(tile, 32'h20000 + 32'(4 * beat + lane), 4'(lane));
+          addends[lane] = random_word();
+        end
+        host_beat(4'hF, beat_data(keys, addends));
+      end
     flush_and_wait();
   endtask
 
