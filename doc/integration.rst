@@ -9,9 +9,11 @@ east edge, one request port each. Inside are eight hardened tiles
 
 Ports, registers and the behavior at them are specified in *Urtite-SAE
 interface*. These notes cover what the chip has to provide around the block.
-The tile is signed off in run 15. The top is not signed off. Its figures
-below come from run 17, which was built on run 15's tile, and its sign-off
-run. Power at the three loads was last measured on run 16's top. The runs
+The tile is signed off in run 15. The top is not signed off. Its timing,
+slew, clock and IR figures below come from the whole sign-off run of run 19,
+which was built on run 15's tile. The flat clock figures and the power at the
+three loads come from the project's checks on run 17's top, the last that
+they ran on. The runs
 are described in *Runs*.
 
 Outline and placement
@@ -178,8 +180,10 @@ that mean.
 
 ``pclk`` has no latency contract beyond its port budgets.
 
-Sign-off holds the slew at every clock pin to 60 ps at TT. Run 17 reaches
-46.0 ps on its 6,231 clock pins, and run 15's tile 41.5 ps.
+Sign-off holds the slew at every clock pin to 60 ps at TT. Run 19 reaches
+37.6 ps on its 6,231 clock pins, and run 15's tile 41.5 ps. Run 19's port
+registers stand within 40.3 ps of their mean at SS (mean 744.3 ps), 31.5 ps
+at TT and 28.9 ps at FF.
 
 Port budgets
 ------------
@@ -226,9 +230,9 @@ The minimum delay is 0 on every port, so the outside must hold its data for
 at least the hold time after the block's port registers clock. In mode
 ``shift`` the host, request and APB ports keep their ``func`` delays. Every
 port that switches has a buffer of its own between the pin and the logic
-(run 17, sign-off).
+(run 19, sign-off).
 
-Port paths in run 17's sign-off, worst of each kind in ``func``:
+Port paths in run 19's sign-off, worst of each kind in ``func``:
 
 .. list-table::
    :header-rows: 1
@@ -238,23 +242,23 @@ Port paths in run 17's sign-off, worst of each kind in ``func``:
      - TT
      - FF
    * - Output setup
-     - +234.8 ps (``req4_data[255]``)
-     - +303.9 ps
-     - +344.1 ps
+     - +257.4 ps (``host_ready``)
+     - +322.0 ps (``req4_addr[11]``)
+     - +358.8 ps (``req4_addr[11]``)
    * - Output hold
-     - +62.0 ps (``req1_data[125]``)
-     - +38.8 ps
-     - +23.3 ps
+     - +62.5 ps (``req1_data[128]``)
+     - +39.7 ps (``req1_data[128]``)
+     - +24.5 ps (``req1_data[132]``)
    * - Input hold
-     - +17.9 ps (``host_data[146]``)
-     - +17.2 ps
-     - not listed
+     - above +12.8 ps (not among the ten worst)
+     - not among the ten worst
+     - +13.8 ps (``apb_paddr[7]``)
 
-Run 17 misses hold at FF on 171 endpoints (worst -23.1 ps). The five worst
-are tile outputs into SRAM write data in ``g_sub[6]``, and the report does
-not say whether any of the 171 starts at a port. So the input budgets are
-shown to hold at SS and TT only. In run 16 the credit input of port 7 missed
-hold at FF by 25.9 ps, when its register clocked 117.4 ps after the mean.
+Run 19 meets setup and hold at every corner but one endpoint: hold at TT
+misses by 0.5 ps from ``u_feeder.tile_data[80]`` into tile 0's
+``in_data[80]``, inside the block. No port path is involved. In run 16 the
+credit input of port 7 missed hold at FF by 25.9 ps, when its register
+clocked 117.4 ps after the mean.
 
 Credits
 -------
@@ -386,21 +390,22 @@ to the chip's budget.
      - 0.21%, 1.50 mV
      - ``delaybuf_26_clk``
      - 1%, met
-   * - Top (run 17)
+   * - Top (run 19)
      - ``VSS``
-     - 1.85%, 13.0 mV
+     - 1.48%, 10.3 mV
      - Tile 3 (``g_sub[3].u_tile``)
      - 2%, met
-   * - Top (run 17)
+   * - Top (run 19)
      - ``VDD``
-     - 2.17%, 15.2 mV
-     - Tile 3 (``g_sub[3].u_tile``)
-     - 2%, missed
+     - 1.48%, 10.4 mV
+     - Tile 5 (``g_sub[5].u_tile``)
+     - 2%, met
 
 The top's analysis takes each tile as one node, so both worst points of run
-17 are the supply of a whole tile. A cell in tile 3 then sees the top's drop
-and the tile's own, about 2.4% on ``VDD`` and 2.1% on ``VSS``. That is inside
-the block's 3%, but the top exceeds its 2% share on ``VDD``. Run 16, with
+19 are the supply of a whole tile. A cell in tiles 3 or 5 then sees the top's
+drop and the tile's own, about 1.7% on each net, inside the block's 3%. The
+tiles' macro grid carries M6 straps through each tile's middle since run 18.
+Run 17, without them, dropped 1.85% on ``VSS`` and 2.17% on ``VDD``. Run 16, with
 M5 straps every 10.8 um and M8 and M9 every 21.6 um, dropped 4.16% on
 ``VSS`` and 3.49% on ``VDD`` at the root of the top's register clock tree.
 The SRAMs enter the analysis at the assumed 3 mW each, so every IR figure of

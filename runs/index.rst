@@ -27,6 +27,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 16     sae       GDS, sign-off   3124575  +0.3    0        -43.3    0         0       357,448   `top-gates`_
 17     sae       GDS, sign-off   970b23f  +3.1    0        -23.1    0         0       357,448   `top-ports`_
 18     sae       GDS, sign-off   a98ab11  -25.3   -39.7    -1.2     0         0       357,448   `top-tile-straps`_
+19     sae       GDS, sign-off   451797f  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -55,12 +56,18 @@ stage, its area the outline in um2, and its DRC figure the router's.
 Run 18's figures are from a sign-off run of ir, slack, electrical and clocks
 alone (flow of a98ab11 throughout); its area is the outline in um2 and its
 DRC figure the router's (no sign-off drc).
+Run 19's figures are from its whole sign-off run (run 18's routed database,
+ECO stage of 451797f, final stage of the same commit); hold is met at SS and
+FF and missed by 0.5 ps at TT on one tile input, which the table's hold
+column does not cover. Its area is the die in um2, and its DRC figure the
+sign-off drc on the windows that the deck ran on.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
 .. include:: tile-first-route.rst
 .. include:: top-pin-order.rst
 .. include:: first-mutants.rst
+.. include:: mutant-survivors.rst
 .. include:: tile-scan-groups.rst
 .. include:: top-first-tree.rst
 .. include:: tile-port-buffers.rst
@@ -75,3 +82,4 @@ DRC figure the router's (no sign-off drc).
 .. include:: reset-review.rst
 .. include:: flat-hold.rst
 .. include:: top-tile-straps.rst
+.. include:: top-eco-skew.rst

@@ -12,49 +12,47 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 ![Top level after routing (run 17, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
 The tile is signed off: its run 15 ends SIGNOFF PASS (27 checks passed),
-at its outline goal. The top is **not signed off**. Its run 17, built on
-run 15's tile, is the last with a whole sign-off run: it meets setup at every
-corner, passes its request-port skew and 25 checks, lvs, routing, drc,
-gate-level tests and the outline goal among them. It misses hold at FF by
-23.1 ps where tile outputs reach the SRAMs, 31 data pins are over the slew
-limit, the IR drop on VDD is 2.17% against 2%, and its clock tree arrives
-later than the flat budget allows. Run 18 (flow of a98ab11, the flow that
-this README describes) was signed off on ir, slack, electrical and clocks
-alone, for want of time: IR drop passes (VSS 1.48%, VDD 1.48%), clocks
-pass, hold misses by 1.2 ps at FF on two endpoints, 5 data pins are over the
-slew limit, and setup, met in run 17, now misses by 25.3 ps at SS on two
-clock-gate enables (`runs/`, top with M6 straps through the tile middles).
-The RTL is frozen (see RTL freeze).
+at its outline goal. The top is **not signed off**. Its last whole sign-off
+run is that of run 19, which takes run 18's routed top (flow of a98ab11,
+with the M6 straps through the tile middles) through the ECO stage's new
+routing ECO (451797f). It passes 27 checks, setup at every corner, data
+slew, IR drop, clocks, drc, lvs and the gate-level tests among them, and
+misses hold at TT by 0.5 ps on one tile input, a corner that the flow did
+not time until 7abc79b. Run 20 repeats run 19's ECO with the typical corner
+timed (`runs/`, routing ECO at the top). The top's flat clock budget, the
+quarter-load power ratio and flat hold are open as the project's own checks
+report them. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
 Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
-and final stages of commit 197f3be) and its sign-off run. Top figures come
-from run 17 (commit 970b23f to detailed route, the ECO and final stages of
-commit aa17bc9, on run 15's tile) and its sign-off run. Bench and mutant
-figures come from the landing run of the commit that carries this README. The
-runs are described in `runs/`. The clock-tree, global-route, ECO and final
-scripts changed after run 15 only in parts that the tile does not reach or
-that its settings leave off. Since run 17's tree was built, the tree stage
-names its delay nets apart from their buffers.
+and final stages of commit 197f3be) and its sign-off run. Top sign-off
+figures come from run 19 (run 18's databases to detailed route, flow of
+a98ab11; the ECO and final stages of 451797f; on run 15's tile) and its
+whole sign-off run. The project checks' figures come from run 17's top
+(commit 970b23f to detailed route, aa17bc9 from the ECO stage) where the row
+says so. Bench and mutant figures come from the landing run of the commit
+that carries this README. The runs are described in `runs/`. The
+clock-tree, global-route, ECO and final scripts changed after run 15 only in
+parts that the tile does not reach or that its settings leave off.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | met at SS, TT and FF (+3.1 ps at SS) after 127 SLVT swaps of the ECO stage (-23.6 ps routed) | run 17, sign-off | met |
-| Hold, top | met | -23.1 ps at FF on 171 endpoints, nearly all tile outputs into SRAM inputs; SS and TT met; after 940 RVT swaps (run 16: -43.3 ps, 877 endpoints) | run 17, sign-off | open |
+| Setup at SS with 5% OCV, top | met | +9.5 ps at SS (TT +54.2 ps, FF +231.0 ps), after the routing ECO's 18 delay buffers on 8 clock-gate clocks (run 18: -25.3 ps) | run 19, sign-off | met |
+| Hold, top | met | +12.8 ps (SS) and +6.4 ps (FF); -0.5 ps at TT on 1 of 23,010 endpoints, a tile input that the flow did not time at TT (run 18: -1.2 ps at FF) | run 19, sign-off | open at TT |
 | Clock insertion delay, flat | at most 590 ps, skew 100 ps | 785.2 ps and 239.0 ps flat at SS (`make check-clock`, run 15 tile in run 17 top, both extracted; run 16: 862.0 and 306.4 ps) | runs 15 and 17 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 46.0 ps (run 17) | runs 15 and 17, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 42.5 ps at SS, 43.8 ps at TT, 41.9 ps at FF (run 17; run 16 143.0 ps) | sign-off | met |
-| Slew of data pins | 320 ps | tile passes (run 15); top 31 pins at SS, worst 368.3 ps, 3 at TT (run 17; run 16 180 pins, 425 ps) | sign-off | open at the top |
-| Port buffers | every port buffered | tile passes (run 15); top passes (run 17, a buffer ahead of each `scan_out`) | sign-off | met |
-| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 17, sign-off | met |
-| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 17, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 17, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 18, sign-off of ir, slack, electrical and clocks alone; run 17 1.85% and 2.17%) | runs 15 and 18, sign-off | met at the top in run 18's partial sign-off |
-| RTL against the final netlist | proved | passes at both levels | runs 15 and 17, sign-off | met |
-| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 17) | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,448 um2 (run 17) | sign-off | met |
+| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 37.6 ps (run 19) | runs 15 and 19, sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 40.3 ps at SS, 31.5 ps at TT, 28.9 ps at FF (run 19) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 312.4 ps at SS (run 19; run 18 5 pins, 373.0 ps) | sign-off | met |
+| Port buffers | every port buffered | tile passes (run 15); top passes (run 19, a buffer ahead of each `scan_out`) | sign-off | met |
+| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 19, sign-off | met |
+| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 19, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 19, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 19; run 17 1.85% and 2.17%) | runs 15 and 19, sign-off | met |
+| RTL against the final netlist | proved | passes at both levels | runs 15 and 19, sign-off | met |
+| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 19) | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 19) | sign-off | met |
 | SLVT share | at most 32% | 2.8% over both levels (630,764 cells) | `make check-gating`, run 15 tile and run 17 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 17 | met |
 | Idle power | at most 15% of full load | 14.8% of 155.3 mW (22.9 mW) | `make check-power`, run 15 tile and run 17 top, extracted | met, by 0.2 point |
@@ -62,7 +60,7 @@ names its delay nets apart from their buffers.
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
-| Mutants | 26 of 30 and 14 of 20 | tile 90% and 80% (run 15); top passes (run 17) | sign-off, landing run | met |
+| Mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 16 of 20; top 26 of 30 and 17 of 20 (sign-off 1.6d, default draw; `runs/`, mutant survivors) | sign-off, landing run | met |
 | Row channels | at most 12 um | 10.80 um each | floorplan check, runs 12 and 14 | met |
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
@@ -76,18 +74,16 @@ at FF. The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
 
-Run 18's sign-off of ir, slack, electrical and clocks alone (`signoff run
-signoff/sae.toml -D flow=build/flow18 --only ir,slack,electrical,clocks`,
-14 jobs, 22 minutes; no whole sign-off run, so not recorded in
-`runs/signoff.csv`):
+Run 19's whole sign-off (`signoff run signoff/sae.toml -D flow=build/flow19
+-j 12 --record`, 67 minutes) against the last runs before it:
 
-| Target | Limit | Run 17 (whole sign-off) | Run 18 (ir, slack, electrical, clocks) |
-|---|---|---|---|
-| Setup, top | met | +3.1 ps at SS | -25.3 ps at SS on 2 endpoints (clock-gate enables) |
-| Hold, top | met | -23.1 ps at FF, 171 endpoints | -1.2 ps at FF (2 endpoints), -0.3 ps at TT (1) |
-| Slew of data pins, top | 320 ps | 31 pins at SS, worst 368.3 ps | 5 pins at SS, worst 373.0 ps; 1 at TT |
-| Static IR drop, top | 2% | VSS 1.85%, VDD 2.17% | VSS 1.48%, VDD 1.48% |
-| Clocks (port skew, clock slew) | see above | pass | pass, 16 of 16 |
+| Target | Limit | Run 17 (whole sign-off) | Run 18 (ir, slack, electrical, clocks) | Run 19 (whole sign-off) |
+|---|---|---|---|---|
+| Setup, top | met | +3.1 ps at SS | -25.3 ps at SS on 2 endpoints (clock-gate enables) | +9.5 ps at SS |
+| Hold, top | met | -23.1 ps at FF, 171 endpoints | -1.2 ps at FF (2 endpoints), -0.3 ps at TT (1) | +6.4 ps at FF, -0.5 ps at TT (1) |
+| Slew of data pins, top | 320 ps | 31 pins at SS, worst 368.3 ps | 5 pins at SS, worst 373.0 ps; 1 at TT | none over, worst 312.4 ps |
+| Static IR drop, top | 2% | VSS 1.85%, VDD 2.17% | VSS 1.48%, VDD 1.48% | VSS 1.48%, VDD 1.48% |
+| Checks passed | all | 25 | not a whole run | 27 (slack fails on TT hold; electrical and slack fail on two pending rows that nothing fails under any more, now removed) |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -132,12 +128,18 @@ The top is placed, clocked and routed on the routed tile's views.
 so that the top can go ahead while the tile routes; its ECO and final stages
 then still read the routed tile's views. Those earlier views put tile
 outputs up to 13 ps later at FF than the routed tile does. Both views
-obstruct the tile's whole outline, so the two LEFs are the same. The ECO stage moves cells of
-failing paths between threshold voltages on the routed database (SLVT for
-setup, RVT for hold), which changes no wire. Its slew and hold repair with an incremental
-route ahead of the swaps (`eco_route`) is off, because the router works on
-the whole block however few nets changed: a trial on run 17's top took 78
-minutes at 4 threads for its first pass and was stopped in its second. At
+obstruct the tile's whole outline, so the two LEFs are the same. The ECO stage works on the routed database against its extracted parasitics.
+At the top it first runs a routing ECO (`flow/eco_sae.tcl`, an input of that
+stage alone): slew repair, a buffer at the driver of each net still over the
+slew limit, delay buffers ahead of the clock pins of clock gates whose
+enables have less than 40 ps of setup slack at SS (useful skew, each buffer
+kept only where the enable gains and neither setup nor hold falls below its
+floor), setup repair and hold repair, then placement of the new cells alone
+and an incremental route. It times SS, FF and TT, with the tile's slow view
+standing in for its typical one as in sign-off. The router's first passes still cover the whole
+block, so this costs about an hour at 14 threads. Both levels then move cells of
+failing paths between threshold voltages (SLVT for setup, RVT for hold),
+which changes no wire. The tile's routing ECO is off. At
 the top, the clock-tree stage hangs the request ports' clock gates and their
 ungated registers on a trunk of their own from the `clk` pin, delayed to the
 other registers' mean arrival (`flow/cts_ports.tcl`), and repairs slew once
@@ -193,8 +195,10 @@ neither are its views.
 ## Release 1.0
 
 Release 1.0 is not made. The tile signs off (run 15), but the top does not
-(run 17): the open items and their figures stand in the table above and in
-`signoff/pending`.
+(run 19): the open items and their figures stand in the table above and in
+`signoff/pending`. `make signoff` has not been run from a clean checkout:
+the top's global route took 3 h 6 min in run 18, so the whole build does
+not yet fit one working session.
 
 ## Repository
 
