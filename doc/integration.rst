@@ -9,9 +9,10 @@ east edge, one request port each. Inside are eight hardened tiles
 
 Ports, registers and the behavior at them are specified in *Urtite-SAE
 interface*. These notes cover what the chip has to provide around the block.
-The tile is signed off in run 15. The top is not signed off. Its timing,
-slew, clock and IR figures below come from the whole sign-off run of run 19,
-which was built on run 15's tile. The flat clock figures and the power at the
+The tile is signed off in run 15 and the top in run 20, which was built on
+run 15's tile. The top's timing, slew, clock and IR figures below come from
+the whole sign-off run of run 19, whose figures run 20 repeats except for hold
+at TT (run 20 meets it at +8.4 ps). The flat clock figures and the power at the
 three loads come from the project's checks on run 17's top, the last that
 they ran on. The runs
 are described in *Runs*.
@@ -165,7 +166,9 @@ tile in run 17's top (both extracted):
      - not measured
 
 The flat skew is 239.0 ps, and the latest sink is the clock pin of SRAM
-``g_sub[0].u_sram_0``. The request-port registers hang on a trunk of their
+``g_sub[0].u_sram_0``. In run 20 the same check reads 846.7 ps there and
+261.8 ps of skew, because the routing ECO put two delay buffers ahead of
+that SRAM's clock gate for setup on its enable. The request-port registers hang on a trunk of their
 own from the ``clk`` pin, delayed to the mean arrival of the other
 registers, which brought the port registers from 143.0 ps around their mean
 in run 16 to 42.5 ps in run 17 (SS). The mean itself stays near 740 ps at
@@ -254,9 +257,9 @@ Port paths in run 19's sign-off, worst of each kind in ``func``:
      - not among the ten worst
      - +13.8 ps (``apb_paddr[7]``)
 
-Run 19 meets setup and hold at every corner but one endpoint: hold at TT
-misses by 0.5 ps from ``u_feeder.tile_data[80]`` into tile 0's
-``in_data[80]``, inside the block. No port path is involved. In run 16 the
+Run 20 meets setup and hold at every corner. In run 19, hold at TT missed
+by 0.5 ps from ``u_feeder.tile_data[80]`` into tile 0's ``in_data[80]``,
+inside the block, and no port path was involved. In run 16 the
 credit input of port 7 missed hold at FF by 25.9 ps, when its register
 clocked 117.4 ps after the mean.
 

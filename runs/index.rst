@@ -28,6 +28,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 17     sae       GDS, sign-off   970b23f  +3.1    0        -23.1    0         0       357,448   `top-ports`_
 18     sae       GDS, sign-off   a98ab11  -25.3   -39.7    -1.2     0         0       357,448   `top-tile-straps`_
 19     sae       GDS, sign-off   451797f  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
+20     sae       GDS, sign-off   7abc79b  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -60,7 +61,9 @@ Run 19's figures are from its whole sign-off run (run 18's routed database,
 ECO stage of 451797f, final stage of the same commit); hold is met at SS and
 FF and missed by 0.5 ps at TT on one tile input, which the table's hold
 column does not cover. Its area is the die in um2, and its DRC figure the
-sign-off drc on the windows that the deck ran on.
+sign-off drc on the windows that the deck ran on. Run 20 is run 19 with the
+ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
++8.4 ps).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst

@@ -8,12 +8,12 @@ sae,bench_quarter_start_ns,162
 sae,bench_records_per_kcycle,4000
 sae,bench_stream_order_batch_cycles,477
 sae,bench_uniform_records_per_kcycle,2593
-sae,cell_area_um2,10583.1
+sae,cell_area_um2,10583.2
 sae,core_area_um2,352197
 sae,die_area_um2,357450
 sae,excepted_endpoints,732
 sae,exceptions,14
-sae,hold_slack_ns,-0.00051
+sae,hold_slack_ns,0.006429
 sae,max_delays_ns,1
 sae,period_ns,1
 sae,power_mw,230.807

@@ -66,18 +66,24 @@ ECO stage (flow's own extraction)       Run 18                Run 19            
 Routed, extracted: SS setup             -43.2 ps              -43.2 ps              -43.2 ps
 Routed, extracted: hold SS / FF / TT    -18.4 / -8.0 / n/a    -18.4 / -8.0 / n/a    -18.3 / -7.9 / -10.0
 Slew over 320 ps (SS)                   5 pins, 373.0 ps      5 pins, 373.0 ps      5 pins, 373.0 ps
-Delay buffers on gate clocks            none                  18 on 8 gates         RUN20_SKEW
+Delay buffers on gate clocks            none                  18 on 8 gates         18 on 8 gates
 Cells added, nets routed again          none                  32, 62                33, 64
-Detailed route of the ECO               none                  58.6 min, 5 passes    RUN20_DRT
-After the ECO, extracted: SS setup      n/a                   +9.5 ps               RUN20_SETUP
-After the ECO, extracted: hold          n/a                   +12.8 / +2.9 / n/a    RUN20_HOLD
-Swaps                                   33                    1                     RUN20_SWAPS
-After swaps: SS setup, FF hold          -25.3 ps, -0.7 ps     +9.5 ps, +6.4 ps      RUN20_AFTER
+Detailed route of the ECO               none                  58.6 min, 5 passes    77.4 min, 5 passes
+After the ECO, extracted: SS setup      n/a                   +9.5 ps               +9.5 ps
+After the ECO, extracted: hold          n/a                   +12.8 / +2.9 / n/a    +12.8 / +2.9 / +8.4
+Swaps                                   33                    1                     1
+After swaps: SS setup, FF hold          -25.3 ps, -0.7 ps     +9.5 ps, +6.4 ps      +9.5 ps, +6.4 ps
 ======================================  ====================  ====================  ====================
 
 Run 19's ECO stage took 1 h 4 min at 14 threads (peak 31.4 GB), of which
 the detailed route took 58.6 minutes: its first passes still cover the whole
 block (740, 419, 411, 13 and 0 violations). The final stage took 2 min 40 s.
+Run 20's hold repair found 12 endpoints where run 19's found 11 and added 10
+buffers, one more for the typical corner. Its ECO stage took 1 h 26 min
+(peak 31.9 GB), its router slowed by a landing run beside it for the first
+35 minutes (745, 419, 411, 13 and 0 violations). A first start of run 20's
+ECO was ended by the kernel for want of memory in its detailed route, while
+run 19's sign-off ran beside it, and was started again.
 
 **Run 19's sign-off** (``signoff run signoff/sae.toml -D flow=build/flow19
 -j 12 --record``, 66.5 minutes, recorded in ``runs/signoff.csv``)::
@@ -104,12 +110,49 @@ Port skew, SS               42.5 ps             passes              40.3 ps
 Checks passed               25                  n/a                 27
 ==========================  ==================  ==================  ==================
 
-RUN20_SIGNOFF
+**Run 20's sign-off** (``signoff run signoff/sae.toml -D flow=build/flow20
+-j 14 --record``, 63 minutes, recorded in ``runs/signoff.csv``; on the bench
+of 76957d5, with the pending row for hold taken out beforehand, since the
+flow read +8.4 ps at TT)::
 
-What was not done: the project checks (``make checks``, ``make
-check-timing``) were started on run 19 and stopped after the four-state
-simulation, the gating check and part of the scan shift, because run 20
-replaces its top; they are given for run 20 below where they ran. Delaying
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed (726 of 3626 windows)
+   PASS  gatesim      20 of 20 items passed
+   SIGNOFF PASS sae: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal run 19's but for hold at TT, now +8.4 ps
+(``u_feeder.tile_data[86]`` into ``g_sub[0].u_tile/in_data[86]``), and SS
+hold, +12.8 ps.
+
+The project checks on run 15's tile in run 20's top:
+
+==========================  ==================  ==================
+Check                       Run 17              Run 20
+==========================  ==================  ==================
+check-clock, insertion      785.2 ps            846.7 ps
+check-clock, skew           239.0 ps            261.8 ps
+check-timing, func hold     -9.4 (SS),          +7.5 (SS),
+                            -10.2 ps (FF)       +3.1 ps (FF)
+check-timing, shift hold    +20.4 (SS),         +34.8 (SS),
+                            +6.4 ps (FF)        -1.2 ps (FF, req3_valid)
+check-gating                2.8% SLVT,          2.8% SLVT,
+                            98.4% gated         98.4% gated
+==========================  ==================  ==================
+
+The latest clock sink is the clock pin of ``g_sub[0].u_sram_0``, whose clock
+gate took two of the delay buffers, so the flat insertion delay grew by
+61.5 ps. The skew step checks setup and hold but not the flat budget. The
+flat shift miss is an output hold on a request port. Sign-off passes every
+output hold at FF, the worst at +24.5 ps in both modes, so the flat check
+and sign-off disagree on this port by at least 25 ps; the cause was not
+looked into.
+
+What was not done: the project checks were started on run 19 and stopped
+after the four-state simulation, the gating check and part of the scan
+shift, because run 20 replaces its top. On run 20, check-gating, check-clock
+and check-timing ran. check-power, check-scanshift and make views did not,
+so the power figures remain those of run 17's top. Delaying
 a gate's clock moves its registers later, which also narrows the spread of
 the top's register clocks, but the flat clock budget (C1 to C3 of the
 clock plan) is not mended by it.

@@ -9,27 +9,26 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 17, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 20, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-The tile is signed off: its run 15 ends SIGNOFF PASS (27 checks passed),
-at its outline goal. The top is **not signed off**. Its last whole sign-off
-run is that of run 19, which takes run 18's routed top (flow of a98ab11,
-with the M6 straps through the tile middles) through the ECO stage's new
-routing ECO (451797f). It passes 27 checks, setup at every corner, data
-slew, IR drop, clocks, drc, lvs and the gate-level tests among them, and
-misses hold at TT by 0.5 ps on one tile input, a corner that the flow did
-not time until 7abc79b. Run 20 repeats run 19's ECO with the typical corner
-timed (`runs/`, routing ECO at the top). The top's flat clock budget, the
-quarter-load power ratio and flat hold are open as the project's own checks
-report them. The RTL is frozen (see RTL freeze).
+Both levels pass sign-off: the tile's run 15 and the top's run 20 each end
+SIGNOFF PASS (27 and 29 checks passed), at their outline goals. Run 20 takes
+run 18's routed top (flow of a98ab11, with the M6 straps through the tile
+middles) through the ECO stage's routing ECO of 7abc79b, which times SS, TT
+and FF, and it was signed off on the bench of 76957d5. Its figures come
+from builds that started from run 18's databases, not from one `make
+signoff` on a clean checkout, and release 1.0 is not made. The project's own
+checks still fail on the flat clock budget, flat output hold in shift at FF
+(1.2 ps) and the quarter-load power ratio (see the tables below). The
+RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
 Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
 and final stages of commit 197f3be) and its sign-off run. Top sign-off
-figures come from run 19 (run 18's databases to detailed route, flow of
-a98ab11; the ECO and final stages of 451797f; on run 15's tile) and its
-whole sign-off run. The project checks' figures come from run 17's top
+figures come from run 20 (run 18's databases to detailed route, flow of
+a98ab11; the ECO and final stages of 7abc79b; on run 15's tile) and its
+whole sign-off run, which passed. The project checks' figures come from run 17's top
 (commit 970b23f to detailed route, aa17bc9 from the ECO stage) where the row
 says so. Bench and mutant figures come from the landing run of the commit
 that carries this README. The runs are described in `runs/`. The
@@ -40,21 +39,21 @@ parts that the tile does not reach or that its settings leave off.
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | +9.5 ps at SS (TT +54.2 ps, FF +231.0 ps), after the routing ECO's 18 delay buffers on 8 clock-gate clocks (run 18: -25.3 ps) | run 19, sign-off | met |
-| Hold, top | met | +12.8 ps (SS) and +6.4 ps (FF); -0.5 ps at TT on 1 of 23,010 endpoints, a tile input that the flow did not time at TT (run 18: -1.2 ps at FF) | run 19, sign-off | open at TT |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 785.2 ps and 239.0 ps flat at SS (`make check-clock`, run 15 tile in run 17 top, both extracted; run 16: 862.0 and 306.4 ps) | runs 15 and 17 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 37.6 ps (run 19) | runs 15 and 19, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 40.3 ps at SS, 31.5 ps at TT, 28.9 ps at FF (run 19) | sign-off | met |
-| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 312.4 ps at SS (run 19; run 18 5 pins, 373.0 ps) | sign-off | met |
-| Port buffers | every port buffered | tile passes (run 15); top passes (run 19, a buffer ahead of each `scan_out`) | sign-off | met |
-| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 19, sign-off | met |
-| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 19, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 19, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 19; run 17 1.85% and 2.17%) | runs 15 and 19, sign-off | met |
-| RTL against the final netlist | proved | passes at both levels | runs 15 and 19, sign-off | met |
-| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 19) | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 19) | sign-off | met |
-| SLVT share | at most 32% | 2.8% over both levels (630,764 cells) | `make check-gating`, run 15 tile and run 17 top | met |
-| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 17 | met |
+| Setup at SS with 5% OCV, top | met | +9.5 ps at SS (TT +54.2 ps, FF +231.0 ps), after the routing ECO's 18 delay buffers on 8 clock-gate clocks (run 18: -25.3 ps) | run 20, sign-off | met |
+| Hold, top | met | +12.8 ps (SS), +8.4 ps (TT), +6.4 ps (FF) (run 19, whose ECO did not time TT: -0.5 ps at TT on one tile input) | run 20, sign-off | met |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 846.7 ps and 261.8 ps flat at SS (`make check-clock`, run 15 tile in run 20 top, both extracted; run 17: 785.2 and 239.0 ps, before the routing ECO delayed the clock gate of the latest SRAM) | runs 15 and 20 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 37.6 ps (run 20) | runs 15 and 20, sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 40.3 ps at SS, 31.5 ps at TT, 28.9 ps at FF (run 20) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 312.4 ps at SS (run 20; run 18 5 pins, 373.0 ps) | sign-off | met |
+| Port buffers | every port buffered | tile passes (run 15); top passes (run 20, a buffer ahead of each `scan_out`) | sign-off | met |
+| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 20, sign-off | met |
+| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 20, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 20, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 20; run 17 1.85% and 2.17%) | runs 15 and 20, sign-off | met |
+| RTL against the final netlist | proved | passes at both levels | runs 15 and 20, sign-off | met |
+| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 20) | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 20) | sign-off | met |
+| SLVT share | at most 32% | 2.8% over both levels (633,970 cells) | `make check-gating`, run 15 tile and run 20 top | met |
+| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 20 | met |
 | Idle power | at most 15% of full load | 14.8% of 155.3 mW (22.9 mW) | `make check-power`, run 15 tile and run 17 top, extracted | met, by 0.2 point |
 | Quarter-load power | at most 40% of full load | 47.5% (73.8 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
@@ -68,14 +67,15 @@ The power figures come from `make check-power` on the final netlists and
 their extracted parasitics of run 15's tile and run 17's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
 12) puts 71.6% of idle power in the clock tree above the gates. Flat timing
-(`make check-timing` on runs 15 and 17) meets setup and reads hold -9.4 ps at
-SS and -10.2 ps at FF, where sign-off through the tile's views reads -23.1 ps
-at FF. The IR drop at the top's tile nodes comes from the analysis's picture
+(`make check-timing` on runs 15 and 20) meets setup and hold in func at SS
+and FF, and misses output hold at FF in shift by 1.2 ps on `req3_valid`.
+The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
 
-Run 19's whole sign-off (`signoff run signoff/sae.toml -D flow=build/flow19
--j 12 --record`, 67 minutes) against the last runs before it:
+The whole sign-off runs of runs 19 and 20 (`signoff run signoff/sae.toml -D
+flow=build/flowN --record`, 67 and 63 minutes at 12 and 14 jobs) against the
+last runs before them:
 
 | Target | Limit | Run 17 (whole sign-off) | Run 18 (ir, slack, electrical, clocks) | Run 19 (whole sign-off) |
 |---|---|---|---|---|
@@ -84,6 +84,8 @@ Run 19's whole sign-off (`signoff run signoff/sae.toml -D flow=build/flow19
 | Slew of data pins, top | 320 ps | 31 pins at SS, worst 368.3 ps | 5 pins at SS, worst 373.0 ps; 1 at TT | none over, worst 312.4 ps |
 | Static IR drop, top | 2% | VSS 1.85%, VDD 2.17% | VSS 1.48%, VDD 1.48% | VSS 1.48%, VDD 1.48% |
 | Checks passed | all | 25 | not a whole run | 27 (slack fails on TT hold; electrical and slack fail on two pending rows that nothing fails under any more, now removed) |
+
+Run 20 gives the same figures as run 19 but for hold at TT, +8.4 ps, and ends SIGNOFF PASS with 29 checks passed.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -96,7 +98,7 @@ Open items stand in `signoff/pending` with their figures.
 | `sae_tile` | 109.3 x 168.5 um (run 15) | 65.9% routed | 69,313 placed cells | 16,703 |
 | `sae` | 488.2 x 732.2 um (run 17) | 53.7% at floorplan, tiles and SRAMs at full area | 102,871 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 15's tile and run 17's top (generated by the final stage of the flow).
+The pictures are of run 15's tile and run 20's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -157,12 +159,12 @@ The project's own checks cover what `signoff` does not:
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 17 top: 2.8% SLVT, 98.4% gated |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 20 top: 2.8% SLVT, 98.4% gated |
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 17's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 785.2 ps and 239.0 ps (run 15 tile in run 17 top, both extracted) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 846.7 ps and 261.8 ps (run 15 tile in run 20 top, both extracted; run 17 785.2 and 239.0 ps) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.3 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 17 top) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: setup met, hold -9.4 ps (SS, func) and -10.2 ps (FF, func); no unconstrained endpoint in both modes, the four reset synchronizers' first stages counted as such (run 15 tile and run 17 top, check of 55797d3) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: func meets setup and hold at SS and FF (hold +7.5 and +3.1 ps); shift misses output hold at FF by 1.2 ps on `req3_valid`; no unconstrained endpoint in both modes (run 15 tile and run 20 top; run 17 read hold -9.4 and -10.2 ps in func) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
@@ -194,9 +196,10 @@ neither are its views.
 
 ## Release 1.0
 
-Release 1.0 is not made. The tile signs off (run 15), but the top does not
-(run 19): the open items and their figures stand in the table above and in
-`signoff/pending`. `make signoff` has not been run from a clean checkout:
+Release 1.0 is not made. Both levels sign off (tile run 15, top run 20), but
+the project's own checks on the flat clock budget, flat shift hold and the
+quarter-load power ratio fail (`signoff/pending`), and `make signoff` has
+not been run from a clean checkout:
 the top's global route took 3 h 6 min in run 18, so the whole build does
 not yet fit one working session.
 
