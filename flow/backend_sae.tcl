@@ -60,14 +60,17 @@ set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route
-# Slew repair here sees every layer's capacitance at 1.45 times the kit's: long bus nets
-# extract at 1.37 times the kit's capacitance on average and up to 1.56 (run 14), and run
-# 17 still had 31 pins over the limit at sign-off after repair at the kit's values
-set slew_repair_capacitance_scale 1.45
-# Repairs at this stage give the SRAM clock pins 50 ps of hold uncertainty (the SDC's
-# 10 ps and 40 ps more), which the sign-off SDC does not: run 17's routed tile clock pins
-# arrived 59 to 89 ps earlier at FF than this stage's estimate, the SRAM clocks 39 ps
-# earlier, and tile outputs into SRAM inputs met hold by 2.6 ps here and missed by
+# Run 18 repaired slew here on 1.45 times the kit's layer capacitance and hold with the
+# SRAM guard below, and its global route took 3 h 6 min against run 17's 37 min without
+# either (1,863 slew buffers, then hold repair on 3,496 endpoints, both on global-route
+# parasitics). Since the routing ECO repairs slew and hold on extracted parasitics
+# (run 20), this stage repairs on the kit's capacitance, and the SRAM guard moved to the
+# tree stage's hold repair, on placement parasitics.
+#
+# The tree stage's hold repair gives the SRAM clock pins 50 ps of hold uncertainty (the
+# SDC's 10 ps and 40 ps more), which the sign-off SDC does not: run 17's routed tile clock
+# pins arrived 59 to 89 ps earlier at FF than the global-route estimate, the SRAM clocks
+# 39 ps earlier, and tile outputs into SRAM inputs met hold by 2.6 ps there and missed by
 # 30.6 ps routed. The kit's layer capacitance puts the trunk's isolated wires at about
 # twice their extracted 0.07 to 0.09 fF/um.
 set sram_hold_uncertainty_ps 50

@@ -143,6 +143,11 @@ proc buffer_slew_violators {} {
 # whose new nets have no wires yet: in the first ECO of run 18, enables that setup repair
 # and these buffers had brought to +3.5 to +26.2 ps read -8.9 to -26.5 ps once routed
 # and extracted, hence a margin of the same size.
+#
+# Where eco_skew_keep_latest is set, a buffer is also taken out if any sink below the gate
+# then arrives later at SS than the latest register or SRAM clock pin of the level did
+# before the first buffer: in run 20 two buffers ahead of the clock gate of the latest
+# SRAM moved the flat insertion delay from 785.2 to 846.7 ps.
 proc worst_ps {corner type} {
   return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
 }
@@ -152,11 +157,84 @@ proc endpoint_ps {pin} {
   return [expr {[llength $ends] ? 1e12 * [[lindex $ends 0] slack] : 1e9}]
 }
 
+# Latest rising arrival (ps) over all scenes at the given sta pins, and the pin
+proc latest_clock_arrival {pins} {
+  set latest -1e9
+  set where ""
+  foreach pin $pins {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![string match "*(clock prop)*" [$path tag]]} {
+      continue
+    }
+    set ps [expr {[$path arrival] * 1e12}]
+    if {$ps > $latest} {
+      set latest $ps
+      set where [get_full_name $pin]
+    }
+  }
+  return [list $latest $where]
+}
+
+# Clock pins of the registers and SRAMs of the level, clock gates left out
+proc level_clock_sinks {} {
+  global sram_masters
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  if {[info exists sram_masters]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $sram_masters} {
+        lappend sinks [sta::find_pin [[$inst findITerm clk] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Sinks below a clock gate: its output net, followed through buffers and inverters
+proc gate_sinks {inst} {
+  set sinks {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$load getMaster] getName]]} {
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } else {
+        lappend sinks [sta::find_pin [$iterm getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
 proc delay_gate_clocks {} {
   global eco_skew_margin eco_skew_steps delay_buffer
   set block [ord::get_db_block]
   set kept 0
   set tried {}
+  set cap ""
+  if {[info exists ::eco_skew_keep_latest] && $::eco_skew_keep_latest} {
+    lassign [latest_clock_arrival [level_clock_sinks]] cap cap_pin
+    if {$cap_pin eq ""} {
+      error "no register or SRAM clock pin of the level has a propagated clock arrival"
+    }
+    set report [open $::summary a]
+    puts $report [format "  latest clock sink before delay buffers: %.1f ps at %s" $cap $cap_pin]
+    close $report
+  }
   while 1 {
     set target ""
     foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
@@ -214,8 +292,17 @@ proc delay_gate_clocks {} {
         set keep 0
       }
     }
-    utl::info FLW 5 [format "delay buffer ahead of %s: enable slack %.1f to %.1f ps, %s" \
-      [$clock getName] $before $after [expr {$keep ? "kept" : "taken out"}]]
+    set latest ""
+    if {$cap ne ""} {
+      set latest [lindex [latest_clock_arrival [gate_sinks $target]] 0]
+      if {$latest > $cap} {
+        set keep 0
+      }
+    }
+    utl::info FLW 5 [format "delay buffer ahead of %s: enable slack %.1f to %.1f ps%s, %s" \
+      [$clock getName] $before $after \
+      [expr {$latest eq "" ? "" : [format ", latest sink %.1f ps" $latest]}] \
+      [expr {$keep ? "kept" : "taken out"}]]
     if {$keep} {
       incr kept
     } else {

@@ -20,3 +20,6 @@ set eco_skew_steps 5
 # Enables are brought to this slack before setup repair: the first ECO on run 18 lost up to
 # 37 ps on them between its estimate and the routed, extracted database
 set eco_skew_margin 40
+# A delay buffer may not make any sink below its gate later than the level's latest
+# register or SRAM clock pin was before the first buffer
+set eco_skew_keep_latest 1

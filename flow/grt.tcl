@@ -16,21 +16,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# Hold guard on the SRAM clock pins for the repairs of this stage alone (the sign-off SDC
-# is unchanged), where the settings give one: see sram_hold_uncertainty_ps
-if {[info exists sram_hold_uncertainty_ps]} {
-  set sram_clock_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters} {
-      lappend sram_clock_pins [sta::find_pin [[$inst findITerm clk] getName]]
-    }
-  }
-  if {![llength $sram_clock_pins]} {
-    error "sram_hold_uncertainty_ps is set, but no SRAM of $sram_masters is placed"
-  }
-  set_clock_uncertainty -hold $sram_hold_uncertainty_ps $sram_clock_pins
-}
-
 # Slew repair, with the layer capacitance scaled where the settings give a scale: see
 # slew_repair_capacitance_scale
 proc repair_slew {} {
