@@ -60,20 +60,17 @@ set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # global route
-# Run 18 repaired slew here on 1.45 times the kit's layer capacitance and hold with the
-# SRAM guard below, and its global route took 3 h 6 min against run 17's 37 min without
-# either (1,863 slew buffers, then hold repair on 3,496 endpoints, both on global-route
-# parasitics). Since the routing ECO repairs slew and hold on extracted parasitics
-# (run 20), this stage repairs on the kit's capacitance, and the SRAM guard moved to the
-# tree stage's hold repair, on placement parasitics.
-#
-# The tree stage's hold repair gives the SRAM clock pins 50 ps of hold uncertainty (the
-# SDC's 10 ps and 40 ps more), which the sign-off SDC does not: run 17's routed tile clock
-# pins arrived 59 to 89 ps earlier at FF than the global-route estimate, the SRAM clocks
-# 39 ps earlier, and tile outputs into SRAM inputs met hold by 2.6 ps there and missed by
-# 30.6 ps routed. The kit's layer capacitance puts the trunk's isolated wires at about
-# twice their extracted 0.07 to 0.09 fF/um.
-set sram_hold_uncertainty_ps 50
+# Run 18 repaired slew here on 1.45 times the kit's layer capacitance, and hold with 50 ps
+# of hold uncertainty on the SRAM clock pins, because run 17's routed tile clock pins
+# arrived 59 to 89 ps earlier at FF than this stage's estimate and tile outputs into SRAM
+# inputs then missed hold by 30.6 ps routed. Its global route took 3 h 6 min against run
+# 17's 37 min without either (1,863 slew buffers, then hold repair on 3,496 endpoints,
+# both on global-route parasitics). Since the routing ECO repairs slew and hold on
+# extracted parasitics (run 20), this stage repairs on the kit's capacitance and the SDC's
+# uncertainty alone. The same guard in the tree stage's hold repair, on placement
+# parasitics, was tried on run 18's placement: 10,857 endpoints, 3,309 hold buffers, FF
+# hold left at -50.9 ps with the guard and SS setup TNS from -838.9 to -3,552.0 ps, so it
+# was not kept.
 # M6 and M7 get their whole capacity, since the router asked for it (GRT-0704) in the
 # M7-only trials of run 12
 set signal_layers M2-M7

@@ -586,7 +586,6 @@ if {[info exists repair_wire_rc]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 unset_dont_use $hold_cells
-sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 set_placement_padding -global -left 0 -right 0

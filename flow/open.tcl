@@ -92,26 +92,6 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*]
 
 # Traces a clock pin's net back through gates and buffers to its port.
 # Returns the port name and whether a clock gate lies on the way.
-# Hold uncertainty on the SRAM clock pins for the repairs of one stage alone (the
-# sign-off SDC is unchanged), where the settings give sram_hold_uncertainty_ps. It lasts
-# until the session ends or the SDC is read again.
-proc sram_hold_guard {} {
-  global sram_hold_uncertainty_ps sram_masters
-  if {![info exists sram_hold_uncertainty_ps]} {
-    return
-  }
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $sram_masters} {
-      lappend pins [sta::find_pin [[$inst findITerm clk] getName]]
-    }
-  }
-  if {![llength $pins]} {
-    error "sram_hold_uncertainty_ps is set, but no SRAM of $sram_masters is placed"
-  }
-  set_clock_uncertainty -hold $sram_hold_uncertainty_ps $pins
-}
-
 proc clock_origin {net} {
   set gated 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
