@@ -59,3 +59,28 @@ later flat; two tile-internal paths miss hold at FF by 4.7 and 1.5 ps; and the
 tile's clock enters with 263 ps of slew at SS, which sign-off does not see. The
 check also counts four reset-synchronizer first stages as unconstrained in both
 modes, as before the fix. These are listed; none was changed.
+
+Run 20: shift output hold on two request ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run 15's tile in run 20's top, ``make check-timing`` meets setup and hold
+in func and misses output hold in shift at FF by 1.2 ps on ``req3_valid`` and
+1.1 ps on ``req7_valid``; the whole sign-off of run 20 passes output hold at
+FF in both modes with +24.5 ps (``req1_data[132]``), and reads +25.2 ps on
+``req3_valid``. The two reports of ``req3_valid`` (flat check:
+``ff_shift_hold.rpt``; sign-off: its timing item list at FF in shift) give the
+cause. The path is the top's alone in both (``port_valid`` of the request
+port, an inverter, the port), with the same netlist and extraction: flat, the
+register is clocked at 431.2 ps and the port reached at 486.8 ps. The port's
+output delay counts from the register nearest the mean clock arrival of all
+registers that the session sees. Timed flat, that mean is set by the eight
+tiles' registers (133,624 of 139,855, from ``make check-gating``), and the
+reference is ``g_sub[5].u_tile/u_merger.u_queue_b.write_pointer[0]`` at
+478.0 ps; timed through the tile's views, only the top's own 6,231 registers
+count, and sign-off's constraint list names ``g_sub[5].u_req_port.port_data[173]``,
+a top register. So the gap of 26.4 ps between the two slacks lies in where the budget
+starts, not in the tile's views: the same register-set difference made the 609 output misses of
+run 12 above. The miss stays listed; a remedy would give the request ports'
+output paths that much more hold margin in the top's repairs, or clock the
+request-port registers later, which moves them against the top's own mean and
+the port-skew limit of 50 ps (40.3 ps at SS in run 20).

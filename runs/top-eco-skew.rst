@@ -145,8 +145,8 @@ gate took two of the delay buffers, so the flat insertion delay grew by
 61.5 ps. The skew step checks setup and hold but not the flat budget. The
 flat shift miss is an output hold on a request port. Sign-off passes every
 output hold at FF, the worst at +24.5 ps in both modes, so the flat check
-and sign-off disagree on this port by at least 25 ps; the cause was not
-looked into.
+and sign-off disagree on this port by at least 25 ps. The cause, found
+later, is the reference register of the port budget (flat hold, run 20).
 
 What was not done: the project checks were started on run 19 and stopped
 after the four-state simulation, the gating check and part of the scan
