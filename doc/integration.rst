@@ -12,9 +12,8 @@ interface*. These notes cover what the chip has to provide around the block.
 The tile is signed off in run 15 and the top in run 20, which was built on
 run 15's tile. The top's timing, slew, clock and IR figures below come from
 the whole sign-off run of run 19, whose figures run 20 repeats except for hold
-at TT (run 20 meets it at +8.4 ps). The flat clock figures and the power at the
-three loads come from the project's checks on run 17's top, the last that
-they ran on. The runs
+at TT (run 20 meets it at +8.4 ps). The flat clock figures, flat timing and
+the power at the three loads come from the project's checks on run 20. The runs
 are described in *Runs*.
 
 Outline and placement
@@ -315,8 +314,8 @@ Power
 -----
 
 Standard-cell power of both levels, from ``make check-power`` on run 15's
-tile and run 17's top with extracted parasitics, at the typical corner, with
-the testbench's activity (run 16's top read 154.0, 73.0 and 22.6 mW).
+tile and run 20's top with extracted parasitics, at the typical corner, with
+the testbench's activity (run 17's top read 155.3, 73.8 and 22.9 mW).
 
 .. list-table::
    :header-rows: 1
@@ -331,15 +330,15 @@ the testbench's activity (run 16's top read 154.0, 73.0 and 22.6 mW).
    * - Full
      - Workload run, four records per cycle
      - 120.7 mW
-     - 34.6 mW
-     - 155.3 mW
+     - 35.2 mW
+     - 155.9 mW
      - 100%
      - Reference
    * - Quarter
      - One record per cycle, uniform addresses
      - 53.1 mW
-     - 20.7 mW
-     - 73.8 mW
+     - 21.0 mW
+     - 74.1 mW
      - 47.5%
      - 40%, missed
    * - Idle
@@ -347,7 +346,7 @@ the testbench's activity (run 16's top read 154.0, 73.0 and 22.6 mW).
      - 17.7 mW
      - 5.2 mW
      - 22.9 mW
-     - 14.8%
+     - 14.7%
      - 15%, met
 
 These figures leave out the 24 SRAMs. Most of the idle power is the part of
@@ -356,7 +355,7 @@ tile and run 12's top, *Runs*, power by unit and class; not repeated on later
 runs).
 
 For the chip's supply the whole block counts. The sign-off power check of
-run 17 gives 230.4 mW over the whole workload run at TT: 29.3 mW in the
+run 20 gives 230.8 mW over the whole workload run at TT: 29.7 mW in the
 top's own cells, 100.3 mW in the eight tiles (each at its own sign-off
 figure of 12.54 mW, run 15), and 100.8 mW in the SRAMs. The SRAM figure is
 28.8 mW from the typical-only SRAM model plus the 3 mW per SRAM that the
@@ -474,7 +473,7 @@ extraction rules, so the three SPEF files carry the same parasitics. The kit's
 SRAM has a LEF and a Liberty but no layout, so the GDS holds no geometry for
 the 24 SRAMs, and the chip's DRC and LVS see their abstract only.
 
-The views were last built from run 15's tile and run 17's top (24 files),
+The views were last built from run 15's tile and run 20's top (24 files),
 whose LEF has the 10.8 um strap pitch. The tile's ss and ff Liberty are the
 same as its final stage's. The top's Liberty views are
 written without the clock pin's driving cell, which would otherwise be counted
@@ -521,49 +520,38 @@ Scan
 All flops are scan flops, and no chain mixes the two clocks. Chains 0 to 7
 pass through tiles 0 to 7. In mode ``func`` ``scan_en`` must be held low. In
 mode ``shift`` both clocks run at 200 MHz with ``scan_en`` high. In runs 16
-and 17, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
+to 20, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
 top's), chain 8 holds 6,078 and chain 9 holds 89, so a load of the longest
 chain takes 83.6 us. Chains 0 to 7 and 9 deliver their data inverted at
 ``scan_out``, and chain 8 does not. ``make check-scanshift`` shifted a pattern
-through all ten chains of run 17 with run 15's tile and found no bit wrong. The delivery contains no test
+through all ten chains of run 20 with run 15's tile and found no bit wrong. The delivery contains no test
 patterns.
 
 Status
 ------
 
-Neither the top nor its views are signed off. The items that reach the chip,
-each with run 17's figure:
+Both levels are signed off: the tile in run 15 and the top, with its views,
+in run 20. The items that still reach the chip are the project's own checks,
+each with run 20's figure:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 17
+     - Run 20
      - Limit
-   * - Hold at FF
-     - -23.1 ps on 171 endpoints, worst on tile outputs into SRAM write data
-     - met
    * - Flat insertion delay and skew, SS
-     - 785.2 ps and 239.0 ps
+     - 846.7 ps and 261.8 ps (best 785.2 ps and 239.0 ps, run 17)
      - 590 ps and 100 ps
-   * - Data slew, SS
-     - 31 pins, worst 368 ps
-     - 320 ps
-   * - Static IR drop, top
-     - 1.48% on both nets (run 18, sign-off of ir, slack, electrical and
-       clocks alone; run 17: 2.17% on ``VDD``, 1.85% on ``VSS``)
-     - 2%, met in run 18
    * - Quarter-load power
-     - 47.5% of full load (run 17's top)
+     - 47.5% of full load
      - 40%
-   * - Flat timing, ``make check-timing``
-     - Hold -9.4 ps at SS (``host_data[146]`` into the feeder) and -10.2 ps
-       at FF, in ``func``
+   * - Flat output hold at FF in ``shift``
+     - -1.2 ps on ``req3_valid`` and -1.1 ps on ``req7_valid``
      - met
 
-Setup at every corner, hold at SS and TT, the port registers' spread, clock
-slew, port buffers, routing layers, DRC on the windows checked, LVS,
-equivalence and the gate-level tests pass in run 17's sign-off. Flat timing
-reads a hold miss on a host input that sign-off passes at +17.9 ps, and the
-difference has not been traced. Each open item stands in the sign-off list of
-open items with its figure.
+The output-hold miss comes from where the port budget starts. Timed flat,
+the register nearest the mean clock arrival is a tile register, about 26 ps
+later than the top register that timing through the views takes, so a chip
+that times the block through its views sees +25.2 ps on the same port. Each
+open item stands in the sign-off list of open items with its figure.

@@ -28,9 +28,8 @@ Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
 and final stages of commit 197f3be) and its sign-off run. Top sign-off
 figures come from run 20 (run 18's databases to detailed route, flow of
 a98ab11; the ECO and final stages of 7abc79b; on run 15's tile) and its
-whole sign-off run, which passed. The project checks' figures come from run 17's top
-(commit 970b23f to detailed route, aa17bc9 from the ECO stage) where the row
-says so. Bench and mutant figures come from the landing run of the commit
+whole sign-off run, which passed. The project checks' figures come from run
+15's tile in run 20's top. Bench and mutant figures come from the landing run of the commit
 that carries this README. The runs are described in `runs/`. The
 clock-tree, global-route, ECO and final scripts changed after run 15 only in
 parts that the tile does not reach or that its settings leave off.
@@ -54,8 +53,8 @@ parts that the tile does not reach or that its settings leave off.
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 20) | sign-off | met |
 | SLVT share | at most 32% | 2.8% over both levels (633,970 cells) | `make check-gating`, run 15 tile and run 20 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 20 | met |
-| Idle power | at most 15% of full load | 14.8% of 155.3 mW (22.9 mW) | `make check-power`, run 15 tile and run 17 top, extracted | met, by 0.2 point |
-| Quarter-load power | at most 40% of full load | 47.5% (73.8 mW) | same | open |
+| Idle power | at most 15% of full load | 14.7% of 155.9 mW (22.9 mW) | `make check-power`, run 15 tile and run 20 top, extracted | met, by 0.3 point |
+| Quarter-load power | at most 40% of full load | 47.5% (74.1 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
@@ -64,7 +63,7 @@ parts that the tile does not reach or that its settings leave off.
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
-their extracted parasitics of run 15's tile and run 17's top, with the bench's
+their extracted parasitics of run 15's tile and run 20's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
 12) puts 71.6% of idle power in the clock tree above the gates. Flat timing
 (`make check-timing` on runs 15 and 20) meets setup and hold in func at SS
@@ -135,8 +134,9 @@ At the top it first runs a routing ECO (`flow/eco_sae.tcl`, an input of that
 stage alone): slew repair, a buffer at the driver of each net still over the
 slew limit, delay buffers ahead of the clock pins of clock gates whose
 enables have less than 40 ps of setup slack at SS (useful skew, each buffer
-kept only where the enable gains and neither setup nor hold falls below its
-floor), setup repair and hold repair, then placement of the new cells alone
+kept only where the enable gains, neither setup nor hold falls below its
+floor and no sink below the gate ends later than the top's latest register or
+SRAM clock pin before the first buffer), setup repair and hold repair, then placement of the new cells alone
 and an incremental route. It times SS, FF and TT, with the tile's slow view
 standing in for its typical one as in sign-off. The router's first passes still cover the whole
 block, so this costs about an hour at 14 threads. Both levels then move cells of
@@ -145,12 +145,12 @@ which changes no wire. The tile's routing ECO is off. At
 the top, the clock-tree stage hangs the request ports' clock gates and their
 ungated registers on a trunk of their own from the `clk` pin, delayed to the
 other registers' mean arrival (`flow/cts_ports.tcl`), and repairs slew once
-with signal wires at the capacitance of a full bus. Global route repairs slew
-with every layer's capacitance at 1.45 times the kit's, and its timing
-repairs give the SRAM clock pins 50 ps of hold uncertainty, which the
-sign-off SDC does not, since the flow's estimate of the tile trunk arrives
-later than the routed trunk (`runs/`, top with M6 straps through the tile
-middles). The top's grid puts one M6 strap pair across each tile's middle. Stages rerun when the content of
+with signal wires at the capacitance of a full bus. Global route repairs
+slew and timing on the kit's capacitance and the SDC's uncertainty; run 18
+repaired there on 1.45 times the kit's capacitance and with 50 ps of hold
+uncertainty on the SRAM clock pins, which took its global route to 3 h 6 min,
+and the routing ECO now mends what routing leaves on extracted parasitics.
+The top's grid puts one M6 strap pair across each tile's middle. Stages rerun when the content of
 their inputs changes. Outputs go to `build/`; the sign-off configurations take
 the build folder as `-D flow=FOLDER`.
 
@@ -160,10 +160,10 @@ The project's own checks cover what `signoff` does not:
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
 | `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 20 top: 2.8% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 17's top (10 chains, 8 through the tiles), 0 bits wrong |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 20's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 846.7 ps and 261.8 ps (run 15 tile in run 20 top, both extracted; run 17 785.2 and 239.0 ps) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.3 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 17 top) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.9 mW, quarter 47.5%, idle 14.7% (run 15 tile and run 20 top; run 17 top 155.3 mW, 47.5%, 14.8%) |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: func meets setup and hold at SS and FF (hold +7.5 and +3.1 ps); shift misses output hold at FF by 1.2 ps on `req3_valid`; no unconstrained endpoint in both modes (run 15 tile and run 20 top; run 17 read hold -9.4 and -10.2 ps in func) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
@@ -187,12 +187,11 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 
 The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
-built from run 15's tile and run 17's top (24 files, `VIEWS PASS`); the
-tile's ss and ff Liberty equal the final stage's. The top's SDC now leaves
-the clock ports' driving cell out when views are written, as the tile's does;
-the top's Liberty views have not been compared with flat timing since. The
-tile's views are those of a signed-off level. The top is not signed off, so
-neither are its views.
+built from run 15's tile and run 20's top (24 files, `VIEWS PASS`); the
+tile's ss and ff Liberty equal the final stage's. The top's SDC leaves the
+clock ports' driving cell out when views are written, as the tile's does;
+the top's Liberty views have not been compared with flat timing. Both levels
+of these views passed sign-off (runs 15 and 20).
 
 ## Release 1.0
 
