@@ -71,7 +71,8 @@ What the ports show around a core reset, counting rising ``clk`` edges:
        themselves. A request can end after its first beat
    * - ``rst_n`` low
      - ``host_ready`` and every ``reqN_valid`` stay low, and ``reqN_last`` is
-       low. ``reqN_credit`` is ignored
+       low. ``reqN_credit`` is ignored from the fourth edge. A pulse before
+       then still reaches the tile's count, which the reset then clears
    * - ``rst_n`` rises
      - ``host_ready`` rises at the seventh edge if every tile has room, which
        it has after a reset. A beat offered then is accepted in that cycle

@@ -18,9 +18,20 @@ module sae_tb;
   localparam bit [11:0] BATCHES_ADDRESS = 12'h018;
   localparam bit [11:0] STALLS_ADDRESS = 12'h01C;
 
-  // The internal reset comes through a two-flop synchronizer and then clears the
-  // output flops, so we give the outputs six edges after rst_n falls before checking them.
+  // Reset lengths
+  localparam real PCLK_PERIOD = 10.0;
+  localparam real APB_RESET_NS = 4 * PCLK_PERIOD;
+
+  // Rising clk edges counted from a change of rst_n, as the interface gives them.
+  // A value set at edge n is seen here at edge n+1.
+  localparam int HOST_READY_LOW_EDGE = 3;
+  localparam int PORTS_LOW_EDGE = 4;
+  localparam int HOST_READY_RISE_EDGE = 7;
   localparam int RESET_SETTLE = 6;
+
+  // The controller model's own reset synchronizer, so that credits owed for
+  // requests sent before the reset still come back in its first cycles.
+  localparam int CONTROLLER_RESET_LAG = 2;
 
   typedef struct packed {
     bit [27:0] addr;
@@ -46,7 +57,7 @@ module sae_tb;
   initial begin
     pclk = 0;
     #2.3;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
   end
 
   // Ports of the design
@@ -151,6 +162,8 @@ module sae_tb;
   // Scoreboard state
   int unsigned cycle;
   int reset_edges;
+  int release_edges;
+  bit core_known;
   int select_value;
   bit [31:0] open_sum [PORTS][bit [31:0]];
   int open_count [PORTS];
@@ -204,6 +217,23 @@ module sae_tb;
   int stall_longest;
   int stall_left [PORTS];
   int slots_peak;
+  bit credit_hold;
+  bit credit_noise;
+  int unsigned last_credit_cycle;
+
+  // Traffic that a core reset cut
+  logic [PORTS-1:0] beats_at_reset;
+  bit [PORTS-1:0] cut_ports;
+  bit credit_in_flight;
+  int requests_cut;
+
+  // Reset pulses
+  realtime rst_n_fell;
+  realtime presetn_fell;
+  realtime rst_n_shortest;
+  realtime presetn_shortest;
+  int rst_n_pulses;
+  int presetn_pulses;
 
   function automatic int tile_of(bit [31:0] key);
     return int'((key >> select_value) & 32'd7);
@@ -407,6 +437,7 @@ module sae_tb;
   endfunction
 
   function automatic bit drain_slot(int port);
+    if (credit_hold) return 0;
     if (stall_left[port] > 0) begin
       stall_left[port]--;
       return 0;
@@ -428,16 +459,48 @@ module sae_tb;
 
     cycle++;
 
-    if (!rst_n) reset_edges++;
-    else reset_edges = 0;
-
-    if (reset_edges >= RESET_SETTLE) begin
-      if (host_ready !== 1'b0) fail("host_ready is not low during core reset");
-      if (req_valid !== '0) fail($sformatf("request valid %b during core reset", req_valid));
+    if (!rst_n) begin
+      reset_edges++;
+      release_edges = 0;
+    end else begin
+      reset_edges = 0;
+      if (release_edges <= HOST_READY_RISE_EDGE + 1) release_edges++;
     end
-    if (reset_edges == RESET_SETTLE) scoreboard_reset();
 
-    if (host_valid && host_ready) begin
+    // Ports in and after a core reset. These hold from any start state, since
+    // the synchronizers are flushed by the third edge.
+    if (reset_edges > HOST_READY_LOW_EDGE && host_ready !== 1'b0)
+      fail($sformatf("host_ready high at edge %0d of a core reset", reset_edges - 1));
+    if (reset_edges > PORTS_LOW_EDGE && (req_valid !== '0 || req_last !== '0))
+      fail($sformatf("request valid %b last %b at edge %0d of a core reset", req_valid, req_last, reset_edges - 1));
+    if (core_known && rst_n) begin
+      if (release_edges <= HOST_READY_RISE_EDGE && host_ready !== 1'b0)
+        fail($sformatf("host_ready high at edge %0d after rst_n rose, before edge %0d", release_edges - 1, HOST_READY_RISE_EDGE));
+      if (release_edges == HOST_READY_RISE_EDGE + 1 && host_ready !== 1'b1)
+        fail($sformatf("host_ready not high at edge %0d after rst_n rose", HOST_READY_RISE_EDGE));
+    end
+
+    // Request beats and credits in flight when rst_n falls. A request is cut
+    // when the last beat that a port shows before it goes quiet is a first beat.
+    if (reset_edges == 1) begin
+      beats_at_reset = req_valid;
+      for (int port = 0; port < PORTS; port++) cut_ports[port] = in_second[port];
+    end
+    if (reset_edges >= 1 && reset_edges <= PORTS_LOW_EDGE)
+      for (int port = 0; port < PORTS; port++)
+        if (req_valid[port]) cut_ports[port] = !req_last[port];
+    // A pulse sent up to two cycles before the fall is still on its way to the
+    // tile's counter, and so are the ones that the controller sends while its
+    // own reset lags.
+    if (reset_edges == 3) credit_in_flight = cycle - last_credit_cycle <= 5;
+
+    if (reset_edges == RESET_SETTLE) begin
+      scoreboard_reset();
+      requests_cut += $countones(cut_ports);
+      core_known = 1;
+    end
+
+    if (core_known && host_valid && host_ready) begin
       if (select_open) begin
         deferred_keep.push_back(host_keep);
         deferred_data.push_back(host_data);
@@ -447,20 +510,57 @@ module sae_tb;
     end
 
     // Request beats during rst_n are not judged, because a reset may cut a
-    // request and a random start state shows anything before reset acts.
+    // request, and nothing is judged before the first core reset has acted.
     for (int port = 0; port < PORTS; port++)
-      if (rst_n) begin
+      if (rst_n && core_known) begin
         watch_port(port);
       end else begin
         in_second[port] = 0;
         beat_seen[port] = 0;
       end
 
+    // Once the controller is in reset, credit pulses are noise that the
+    // block must ignore while rst_n is low.
     credit_next = '0;
-    if (rst_n)
+    if (core_known && (rst_n || reset_edges <= CONTROLLER_RESET_LAG))
       for (int port = 0; port < PORTS; port++) credit_next[port] = drain_slot(port);
+    else if (credit_noise && reset_edges >= RESET_SETTLE)
+      credit_next = PORTS'(random_word());
+    if (credit_next != 0) last_credit_cycle = cycle;
     req_credit <= credit_next;
   end
+
+  // Reset lengths
+  function automatic realtime core_reset_ns();
+    return 64 * clk_period > APB_RESET_NS ? 64 * clk_period : APB_RESET_NS;
+  endfunction
+
+  always @(negedge rst_n) rst_n_fell = $realtime;
+  always @(negedge presetn) presetn_fell = $realtime;
+
+  always @(posedge rst_n)
+    if ($realtime > 0) begin
+      rst_n_pulses++;
+      if ($realtime - rst_n_fell < rst_n_shortest) rst_n_shortest = $realtime - rst_n_fell;
+      if ($realtime - rst_n_fell < core_reset_ns() - 0.0005)
+        fail($sformatf("rst_n was low for %0.3f ns, below its minimum of %0.3f ns", $realtime - rst_n_fell, core_reset_ns()));
+    end
+
+  always @(posedge presetn)
+    if ($realtime > 0) begin
+      presetn_pulses++;
+      if ($realtime - presetn_fell < presetn_shortest) presetn_shortest = $realtime - presetn_fell;
+      if ($realtime - presetn_fell < APB_RESET_NS - 0.0005)
+        fail($sformatf("presetn was low for %0.3f ns, below its minimum of %0.3f ns", $realtime - presetn_fell, APB_RESET_NS));
+    end
+
+  // Holds a reset that was asserted at the given time for at least the given
+  // length and returns on a falling clk edge, so a reset asserted on a falling
+  // edge lasts exactly its minimum.
+  task automatic hold_reset(realtime asserted, realtime length);
+    do @(negedge clk);
+    while ($realtime < asserted + length - 0.0005);
+  endtask
 
   // Host driver
   // Every input changes on a falling edge. Verilator resumes a process that
@@ -725,6 +825,21 @@ module sae_tb;
     stall_longest = 1;
     beat_wait_limit = 20000;
     expect_stalls = -1;
+    release_edges = 0;
+    core_known = 0;
+    credit_hold = 0;
+    credit_noise = 0;
+    last_credit_cycle = 0;
+    beats_at_reset = '0;
+    cut_ports = '0;
+    credit_in_flight = 0;
+    requests_cut = 0;
+    rst_n_fell = 0;
+    presetn_fell = 0;
+    rst_n_shortest = 1.0e9;
+    presetn_shortest = 1.0e9;
+    rst_n_pulses = 0;
+    presetn_pulses = 0;
     background_run = 0;
     background_active = 0;
     select_open = 0;
@@ -740,8 +855,10 @@ module sae_tb;
       flush_covered[port] = 0;
     end
 
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+
+    rst_n = test_name == "resets";
+    presetn = test_name == "resets";
     host_valid = 1'b0;
     host_keep = '0;
     host_data = '0;
@@ -754,22 +871,24 @@ module sae_tb;
     scan_in = '0;
     req_credit = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     random_state = 32'h2545F491;
     foreach (test_name[i]) random_state = random_state * 33 + 32'(test_name[i]);
     if (random_state == 0) random_state = 1;
 
-    // Both resets held past their minimum at power-up. The design's own checks stay
-    // off until the resets have reached every register, because the top's reset
-    // synchronizers start in a random state and can release a tile for a cycle.
+    // Power-up with both resets together for exactly the minimum of rst_n. The
+    // design's own checks stay off until the resets have reached every register,
+    // because the top's reset synchronizers start in a random state and can
+    // release a tile for a cycle.
     $assertoff(0, dut);
-    repeat (100) @(posedge clk);
-    $asserton(0, dut);
-    repeat (4) @(posedge pclk);
-    @(negedge clk);
-    rst_n <= 1'b1;
-    @(negedge pclk);
-    presetn <= 1'b1;
+    if (test_name == "resets") begin
+      power_up_each_alone();
+    end else begin
+      repeat (RESET_SETTLE + 10) @(posedge clk);
+      $asserton(0, dut);
+      hold_reset(0, core_reset_ns());
+      rst_n <= 1'b1;
+      presetn <= 1'b1;
+    end
     repeat (20) @(posedge clk);
 
     case (test_name)
@@ -797,6 +916,8 @@ module sae_tb;
     if (expect_stalls == 1 && stalls == 0) fail("STALLS is 0, but the controller held credits back");
 
     report_figures(stalls);
+    $display("resets: rst_n %0d pulses, shortest %0.3f ns; presetn %0d pulses, shortest %0.3f ns; %0d requests cut",
+             rst_n_pulses, rst_n_shortest, presetn_pulses, presetn_shortest, requests_cut);
     $display("records %0d, requests %0d, batches %0d, peak slots %0d, cycles %0d",
              records_accepted, observed_requests.sum(), observed_batches, slots_peak, cycle);
     if (errors == 0) $display("BENCH PASS");

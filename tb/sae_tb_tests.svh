@@ -138,140 +138,267 @@
     background_active = 0;
   endtask
 
-  // Returns on the falling edge after the minimum length
-  task automatic hold_core_reset();
-    fork
-      repeat (64) @(posedge clk);
-      repeat (4) @(posedge pclk);
-    join
+  // Power-up of +test=resets from whatever state the design starts in: first
+  // presetn alone with the core never reset, then rst_n alone, each for
+  // exactly its minimum. rst_n alone must clear both halves of the crossing.
+  task automatic power_up_each_alone();
+    bit [31:0] data;
+    realtime asserted;
+
     @(negedge clk);
+    presetn <= 1'b0;
+    asserted = $realtime;
+    hold_reset(asserted, APB_RESET_NS);
+    presetn <= 1'b1;
+
+    // An undecoded address fails whatever the core registers hold
+    apb_read(12'h00C, data, 1, "undecoded address after an APB reset alone");
+
+    @(negedge clk);
+    rst_n <= 1'b0;
+    asserted = $realtime;
+    repeat (RESET_SETTLE + 10) @(posedge clk);
+    $asserton(0, dut);
+    hold_reset(asserted, core_reset_ns());
+    rst_n <= 1'b1;
   endtask
 
-  task automatic run_resets();
-    bit [31:0] data;
-    bit error;
-    bit completed;
-    realtime asserted;
-    int value_before;
-    int value_written;
+  // REQUESTS is read before and after the first snapshot, which RECORDS takes
+  task automatic check_reset_values(string when);
+    apb_expect(SELECT_ADDRESS, '1, SELECT_RESET, {"SELECT ", when});
+    apb_expect(FLUSH_ADDRESS, '1, 0, {"FLUSH ", when});
+    apb_expect(STATUS_ADDRESS, '1, 32'h0000FF01, {"STATUS ", when});
+    apb_expect(REQUESTS_ADDRESS, '1, 0, {"REQUESTS ", when});
+    apb_expect(RECORDS_ADDRESS, '1, 0, {"RECORDS ", when});
+    apb_expect(REQUESTS_ADDRESS, '1, 0, {"REQUESTS ", when});
+    apb_expect(BATCHES_ADDRESS, '1, 0, {"BATCHES ", when});
+    apb_expect(STALLS_ADDRESS, '1, 0, {"STALLS ", when});
+  endtask
 
-    set_credits(4, 40, 10, 20);
-    write_select(9);
+  // Each tile gets a flushed batch of about 64 lines, and host beats keep
+  // coming behind it. Returns once six ports send and a credit is on its way.
+  task automatic load_ports(bit [31:0] line_base);
+    int waited;
 
-    // Each reset alone in mid-traffic, and both together
+    for (int beat = 0; beat < 16; beat++)
+      for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 4096, line_base);
+    flush_engine();
+
     background_run = 1;
     fork
       host_background();
     join_none
-    repeat (400) @(posedge clk);
 
-    fork
-      apb_transfer(0, STATUS_ADDRESS, 0, data, error, completed);
-      begin
-        repeat (3) @(negedge pclk);
-        presetn <= 1'b0;
-        repeat (4) @(posedge pclk);
-        @(negedge pclk);
-        presetn <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      if (++waited > 3000) begin
+        fail("the request ports never got busy");
+        break;
       end
-    join
-    apb_expect(SELECT_ADDRESS, 32'h1F, 9, "SELECT in the first access after an APB reset");
-    repeat (300) @(posedge clk);
+    end while ($countones(req_valid) < 6 || req_credit == 0);
+  endtask
+
+  // Each reset against busy request ports, with an APB transfer open. Kind 0
+  // is rst_n alone, 1 presetn alone and 2 both. Offset moves the reset by one
+  // cycle against the two beats of the requests.
+  task automatic reset_against_traffic(int kind, int offset);
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    int reads;
+    realtime asserted;
+
+    load_ports(32'h4000 + 32'h1000 * (2 * kind + offset));
 
     fork
-      apb_transfer(0, RECORDS_ADDRESS, 0, data, error, completed);
+      apb_transfer(0, kind == 0 ? RECORDS_ADDRESS : STATUS_ADDRESS, 0, data, error, completed);
       begin
         repeat (2) @(negedge pclk);
-        @(negedge clk);
-        rst_n <= 1'b0;
+        repeat (1 + offset) @(negedge clk);
         asserted = $realtime;
-        hold_core_reset();
-        rst_n <= 1'b1;
-      end
-    join
-    check_open_transfer(completed, error, asserted);
-    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset");
-    repeat (400) @(posedge clk);
-
-    fork
-      apb_transfer(0, STATUS_ADDRESS, 0, data, error, completed);
-      begin
-        repeat (3) @(negedge pclk);
-        @(negedge clk);
-        rst_n <= 1'b0;
-        presetn <= 1'b0;
-        hold_core_reset();
+        if (kind != 1) begin
+          rst_n <= 1'b0;
+          credit_noise = 1;
+        end
+        if (kind != 0) presetn <= 1'b0;
+        background_run = 0;
+        if (kind == 1) begin
+          hold_reset(asserted, APB_RESET_NS);
+        end else begin
+          // Noise ends eight cycles before the release, so that no pulse is
+          // still on its way when the reset ends
+          repeat (56) @(posedge clk);
+          credit_noise = 0;
+          hold_reset(asserted, core_reset_ns());
+        end
         rst_n <= 1'b1;
         presetn <= 1'b1;
       end
     join
-    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after both resets");
-    repeat (300) @(posedge clk);
-
-    background_run = 0;
     wait (!background_active);
+
+    if (kind == 1) begin
+      apb_expect(SELECT_ADDRESS, 32'h1F, select_value, "SELECT in the first access after an APB reset in traffic");
+      wait_flush(reads);
+      return;
+    end
+
+    if (kind == 0) check_open_transfer(completed, error, asserted);
+    if (beats_at_reset == 0) fail("no request beat was in flight when rst_n fell");
+    if (!credit_in_flight) fail("no credit was in flight when rst_n fell");
+
+    // The cut flush and the snapshot are gone
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset in traffic");
+    apb_expect(FLUSH_ADDRESS, 32'h1, 0, "FLUSH after a core reset in traffic");
+    apb_expect(REQUESTS_ADDRESS, '1, 0, "REQUESTS after a core reset in traffic");
+
+    check_credits_reset(32'h9000 + 32'h1000 * (2 * kind + offset));
+  endtask
+
+  // With credits held back, a batch of more than 16 lines in every tile lets
+  // exactly 16 requests out of each port. The rest follow once credits return.
+  task automatic check_credits_reset(bit [31:0] line_base);
+    int reads;
+
+    credit_hold = 1;
+    for (int beat = 0; beat < 8; beat++)
+      for (int tile = 0; tile < PORTS; tile++) tile_beat(tile, 4096, line_base);
+    flush_engine();
+    repeat (400) @(posedge clk);
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (predicted_requests[port] <= SLOTS)
+        fail($sformatf("port %0d: a batch of %0d requests does not reach the credit limit", port, predicted_requests[port]));
+      else if (observed_requests[port] != SLOTS)
+        fail($sformatf("port %0d: %0d requests left without a credit returned after the core reset, expected %0d",
+                       port, observed_requests[port], SLOTS));
+    end
+
+    credit_hold = 0;
+    wait_flush(reads);
+  endtask
+
+  // One SELECT write cut by a reset of the given kind. Counted from the falling
+  // pclk edge that starts the setup phase, the reset falls after the given
+  // numbers of falling pclk and then clk edges, or 0.1 ns after the rising
+  // pclk edge that launches the write.
+  task automatic cut_select_write(int kind, int pclk_steps, int clk_steps, bit past_launch,
+                                  int value_before, int value_written, output bit performed);
+    bit [31:0] data;
+    bit [31:0] again;
+    bit error;
+    bit completed;
+    realtime asserted;
+
+    write_select(value_before);
+
+    fork
+      apb_transfer(1, SELECT_ADDRESS, 32'(value_written), data, error, completed);
+      begin
+        @(negedge pclk);
+        repeat (pclk_steps) @(negedge pclk);
+        if (past_launch) begin
+          @(posedge pclk);
+          #0.1;
+        end
+        repeat (clk_steps) @(negedge clk);
+        asserted = $realtime;
+        if (kind != 1) rst_n <= 1'b0;
+        if (kind != 0) presetn <= 1'b0;
+        hold_reset(asserted, kind == 1 ? APB_RESET_NS : core_reset_ns());
+        rst_n <= 1'b1;
+        presetn <= 1'b1;
+      end
+    join
+
+    performed = 0;
+    if (kind == 0) check_open_transfer(completed, error, asserted);
+
+    if (kind == 1) begin
+      // Performed before the reset or dropped, and never after it
+      if (completed && error) fail("a valid SELECT write ended with pslverr before the APB reset");
+      apb_read(SELECT_ADDRESS, data, 0, "SELECT in the first access after an APB reset");
+      performed = data[4:0] == value_written;
+      if (completed && !error && !performed)
+        fail($sformatf("SELECT %0d after an APB reset, the completed write gave %0d", data[4:0], value_written));
+      else if (!performed && data[4:0] != value_before)
+        fail($sformatf("SELECT %0d after an APB reset, expected %0d or %0d", data[4:0], value_before, value_written));
+      select_value = data[4:0];
+      repeat (100) @(posedge clk);
+      apb_read(SELECT_ADDRESS, again, 0, "SELECT later after an APB reset");
+      if (again[4:0] != data[4:0])
+        fail($sformatf("SELECT went from %0d to %0d after the APB reset, so the cut write was performed after it", data[4:0], again[4:0]));
+    end else begin
+      apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset");
+      repeat (100) @(posedge clk);
+      apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT later, with no replay of the cut write");
+    end
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] data;
+    realtime asserted;
+    bit performed;
+    int performed_count;
+
+    check_reset_values("after each reset alone from the start state");
+
+    set_credits(4, 40, 10, 20);
+    write_select(9);
+
+    // Mid-traffic
+    reset_against_traffic(1, 0);
+    for (int offset = 0; offset < 2; offset++) begin
+      reset_against_traffic(0, offset);
+      reset_against_traffic(2, offset);
+    end
+    if (requests_cut == 0) fail("no core reset cut a request after its first beat");
+
     flush_and_wait();
     wait_idle();
 
     // Accesses while the core is held in reset
     @(negedge clk);
     rst_n <= 1'b0;
+    asserted = $realtime;
     repeat (3) @(posedge pclk);
     apb_write(SELECT_ADDRESS, 12, 1, "SELECT during core reset");
     apb_read(STATUS_ADDRESS, data, 1, "STATUS during core reset");
-    hold_core_reset();
+    hold_reset(asserted, core_reset_ns());
     rst_n <= 1'b1;
     apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT after a write during core reset");
 
-    // Each reset asserted in each cycle of one SELECT write; kind 0 is the
-    // core reset, 1 the APB reset and 2 both. The core reset also moves
+    // Each reset asserted in each pclk cycle of one SELECT write; kind 0 is
+    // the core reset, 1 the APB reset and 2 both. The core reset also moves
     // through the clk cycles inside the pclk cycle.
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 8; step++)
+        cut_select_write(kind, step, kind == 1 ? 0 : (3 * step) % 10, 0, 5 + step, 20 + step, performed);
+
+    // Each reset asserted on each falling clk edge from the third before the
+    // rising pclk edge that flips the request toggle to the second after the
+    // core performs the write. With the bench's clocks the toggle is sampled
+    // 0.2 ns after that pclk edge and the write is performed two clk edges
+    // later. Slot 3 falls between the pclk edge and the first clk edge. The
+    // presetn sweep must see the write both dropped and performed, or it
+    // missed the core's access.
     for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < 8; step++) begin
-        value_before = 5 + step;
-        value_written = 20 + step;
-        write_select(value_before);
-
-        fork
-          apb_transfer(1, SELECT_ADDRESS, 32'(value_written), data, error, completed);
-          begin
-            @(negedge pclk);
-            repeat (step) @(negedge pclk);
-            if (kind != 1) repeat ((3 * step) % 10) @(negedge clk);
-            asserted = $realtime;
-            if (kind != 1) rst_n <= 1'b0;
-            if (kind != 0) presetn <= 1'b0;
-            if (kind == 1) begin
-              repeat (4) @(posedge pclk);
-              @(negedge pclk);
-            end else begin
-              hold_core_reset();
-            end
-            rst_n <= 1'b1;
-            presetn <= 1'b1;
-          end
-        join
-
-        if (kind == 0) check_open_transfer(completed, error, asserted);
-        if (kind == 1 && completed && error) fail("a valid SELECT write ended with pslverr before the APB reset");
-
-        if (kind == 1) begin
-          apb_read(SELECT_ADDRESS, data, 0, "SELECT in the first access after an APB reset");
-          if (completed && !error && data[4:0] != value_written)
-            fail($sformatf("SELECT %0d after an APB reset, the completed write gave %0d", data[4:0], value_written));
-          else if (data[4:0] != value_before && data[4:0] != value_written)
-            fail($sformatf("SELECT %0d after an APB reset, expected %0d or %0d", data[4:0], value_before, value_written));
-          select_value = data[4:0];
-          write_select(14);
-          repeat (100) @(posedge clk);
-          apb_expect(SELECT_ADDRESS, 32'h1F, 14, "SELECT later, with no replay of the cut write");
-        end else begin
-          apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT in the first access after a core reset");
-          repeat (100) @(posedge clk);
-          apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT later, with no replay of the cut write");
-        end
+      performed_count = 0;
+      for (int slot = 0; slot < 8; slot++) begin
+        cut_select_write(kind, 0, slot < 3 ? slot + 3 : (slot == 3 ? 0 : slot + 2), slot == 3,
+                         5 + slot, 20 + slot, performed);
+        performed_count += int'(performed);
       end
+      if (kind == 1 && (performed_count == 0 || performed_count == 8))
+        fail($sformatf("APB reset sweep over the clk cycles of a write: %0d of 8 writes performed, expected both outcomes",
+                       performed_count));
+      if (kind == 1) $display("APB reset sweep over clk cycles: %0d of 8 cut writes performed", performed_count);
     end
+
+    if (rst_n_shortest > core_reset_ns() + 0.0005 || presetn_shortest > APB_RESET_NS + 0.0005)
+      fail($sformatf("shortest resets %0.3f and %0.3f ns, but each must be applied once at exactly its minimum",
+                     rst_n_shortest, presetn_shortest));
   endtask
 
   // A transfer that is open when rst_n alone falls must end with pslverr. It may
