@@ -9,11 +9,13 @@ east edge, one request port each. Inside are eight hardened tiles
 
 Ports, registers and the behavior at them are specified in *Urtite-SAE
 interface*. These notes cover what the chip has to provide around the block.
-The tile is signed off in run 15 and the top in run 20, which was built on
+The tile is signed off in run 15 and the top in run 21, which was built on
 run 15's tile. The top's timing, slew, clock and IR figures below come from
-the whole sign-off run of run 19, whose figures run 20 repeats except for hold
-at TT (run 20 meets it at +8.4 ps). The flat clock figures, flat timing and
-the power at the three loads come from the project's checks on run 20. The runs
+the whole sign-off runs of runs 19 and 20 where a table says so; run 21's
+sign-off meets every limit with figures close to them (*Runs*, top with a
+quicker global route). The flat clock figures and flat timing come from the
+project's checks on run 21, and the power at the three loads from run 20.
+The runs
 are described in *Runs*.
 
 Outline and placement
@@ -167,7 +169,8 @@ tile in run 17's top (both extracted):
 The flat skew is 239.0 ps, and the latest sink is the clock pin of SRAM
 ``g_sub[0].u_sram_0``. In run 20 the same check reads 846.7 ps there and
 261.8 ps of skew, because the routing ECO put two delay buffers ahead of
-that SRAM's clock gate for setup on its enable. The request-port registers hang on a trunk of their
+that SRAM's clock gate for setup on its enable. In run 21, whose ECO places
+no such buffer, it reads 810.6 ps at a tile register and 225.4 ps of skew. The request-port registers hang on a trunk of their
 own from the ``clk`` pin, delayed to the mean arrival of the other
 registers, which brought the port registers from 143.0 ps around their mean
 in run 16 to 42.5 ps in run 17 (SS). The mean itself stays near 740 ps at
@@ -473,7 +476,7 @@ extraction rules, so the three SPEF files carry the same parasitics. The kit's
 SRAM has a LEF and a Liberty but no layout, so the GDS holds no geometry for
 the 24 SRAMs, and the chip's DRC and LVS see their abstract only.
 
-The views were last built from run 15's tile and run 20's top (24 files),
+The views were last built from run 15's tile and run 21's top (24 files),
 whose LEF has the 10.8 um strap pitch. The tile's ss and ff Liberty are the
 same as its final stage's. The top's Liberty views are
 written without the clock pin's driving cell, which would otherwise be counted
@@ -531,27 +534,24 @@ Status
 ------
 
 Both levels are signed off: the tile in run 15 and the top, with its views,
-in run 20. The items that still reach the chip are the project's own checks,
-each with run 20's figure:
+in run 21. The items that still reach the chip are the project's own checks:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 20
+     - Figure
      - Limit
    * - Flat insertion delay and skew, SS
-     - 846.7 ps and 261.8 ps (best 785.2 ps and 239.0 ps, run 17)
+     - 810.6 ps and 225.4 ps (run 21; lowest insertion 785.2 ps, run 17)
      - 590 ps and 100 ps
    * - Quarter-load power
-     - 47.5% of full load
+     - 47.5% of full load (run 20)
      - 40%
-   * - Flat output hold at FF in ``shift``
-     - -1.2 ps on ``req3_valid`` and -1.1 ps on ``req7_valid``
-     - met
 
-The output-hold miss comes from where the port budget starts. Timed flat,
-the register nearest the mean clock arrival is a tile register, about 26 ps
-later than the top register that timing through the views takes, so a chip
-that times the block through its views sees +25.2 ps on the same port. Each
-open item stands in the sign-off list of open items with its figure.
+Flat timing passes on run 21 in both modes. Through the views the port
+budgets count from the top's own registers, and flat from every register,
+whose mean lies about 26 ps later at FF, so a chip that times the block
+through its views sees output hold about that much kinder than flat timing
+does. Each open item stands in the sign-off list of open items with its
+figure.

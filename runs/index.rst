@@ -29,6 +29,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 18     sae       GDS, sign-off   a98ab11  -25.3   -39.7    -1.2     0         0       357,448   `top-tile-straps`_
 19     sae       GDS, sign-off   451797f  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 20     sae       GDS, sign-off   7abc79b  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
+21     sae       GDS, sign-off   a630925  +23.4   0        +2.2     0         0       357,450   `top-quick-grt`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -63,7 +64,9 @@ FF and missed by 0.5 ps at TT on one tile input, which the table's hold
 column does not cover. Its area is the die in um2, and its DRC figure the
 sign-off drc on the windows that the deck ran on. Run 20 is run 19 with the
 ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
-+8.4 ps).
++8.4 ps). Run 21 takes run 18's clock tree (flow of a98ab11) through the global
+route, detailed route, ECO and final stages of a630925; its figures are from
+its whole sign-off run, which passes.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -86,3 +89,4 @@ ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
 .. include:: flat-hold.rst
 .. include:: top-tile-straps.rst
 .. include:: top-eco-skew.rst
+.. include:: top-quick-grt.rst

@@ -55,17 +55,17 @@ Detailed routing at 8 threads went down to eight violations after five
 passes (two end-of-line and four spacing on M2 to M4) and held there for
 three passes before the router's stubborn-tile pass cleared them:
 
-=====  ===========
-Pass   Violations
-=====  ===========
-0      28,496
-1      4,872
-2      4,024
-3      165
-4      14
-5 to 7 9, 8, 8
-8      0
-=====  ===========
+======  ===========
+Pass    Violations
+======  ===========
+0       28,496
+1       4,872
+2       4,024
+3       165
+4       14
+5 to 7  9, 8, 8
+8       0
+======  ===========
 
 The ECO stage's code changed after run 13 (a time limit, a guard on the other
 check through each swapped cell, and the routing ECO that stays off); run 15

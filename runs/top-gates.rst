@@ -161,7 +161,7 @@ What the run shows:
   kinder for setup on those inputs.
 
 Why routed nets miss the slew limit
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 14's 228 pins over 320 ps at SS came from 156 nets, which its global-route
 stage had repaired and seen under the limit. Timed both ways (global-route

@@ -9,27 +9,27 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 20, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 21, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-Both levels pass sign-off: the tile's run 15 and the top's run 20 each end
-SIGNOFF PASS (27 and 29 checks passed), at their outline goals. Run 20 takes
-run 18's routed top (flow of a98ab11, with the M6 straps through the tile
-middles) through the ECO stage's routing ECO of 7abc79b, which times SS, TT
-and FF, and it was signed off on the bench of 76957d5. Its figures come
-from builds that started from run 18's databases, not from one `make
+Both levels pass sign-off: the tile's run 15 and the top's run 21 each end
+SIGNOFF PASS (27 and 29 checks passed), at their outline goals. Run 21 takes
+run 18's clock tree (flow of a98ab11, with the M6 straps through the tile
+middles) through the global route, detailed route, ECO and final stages of
+a630925, and it was signed off on the bench of cbd8205. Its figures come
+from a build that started from run 18's databases, not from one `make
 signoff` on a clean checkout, and release 1.0 is not made. The project's own
-checks still fail on the flat clock budget, flat output hold in shift at FF
-(1.2 ps) and the quarter-load power ratio (see the tables below). The
-RTL is frozen (see RTL freeze).
+checks still fail on the flat clock budget and the quarter-load power ratio
+(see the tables below); flat timing now passes. The RTL is frozen (see RTL
+freeze).
 
 ## Targets and results
 
 Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
 and final stages of commit 197f3be) and its sign-off run. Top sign-off
-figures come from run 20 (run 18's databases to detailed route, flow of
-a98ab11; the ECO and final stages of 7abc79b; on run 15's tile) and its
-whole sign-off run, which passed. The project checks' figures come from run
-15's tile in run 20's top. Bench and mutant figures come from the landing run of the commit
+figures come from run 21 (run 18's databases to the clock tree, flow of
+a98ab11; global route to final of a630925; on run 15's tile) and its whole
+sign-off run, which passed. The project checks' figures come from run
+15's tile in run 21's top, and the power figures from run 20's top. Bench and mutant figures come from the landing run of the commit
 that carries this README. The runs are described in `runs/`. The
 clock-tree, global-route, ECO and final scripts changed after run 15 only in
 parts that the tile does not reach or that its settings leave off.
@@ -38,21 +38,21 @@ parts that the tile does not reach or that its settings leave off.
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | +9.5 ps at SS (TT +54.2 ps, FF +231.0 ps), after the routing ECO's 18 delay buffers on 8 clock-gate clocks (run 18: -25.3 ps) | run 20, sign-off | met |
-| Hold, top | met | +12.8 ps (SS), +8.4 ps (TT), +6.4 ps (FF) (run 19, whose ECO did not time TT: -0.5 ps at TT on one tile input) | run 20, sign-off | met |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 846.7 ps and 261.8 ps flat at SS (`make check-clock`, run 15 tile in run 20 top, both extracted; run 17: 785.2 and 239.0 ps, before the routing ECO delayed the clock gate of the latest SRAM) | runs 15 and 20 | open |
-| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 37.6 ps (run 20) | runs 15 and 20, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 40.3 ps at SS, 31.5 ps at TT, 28.9 ps at FF (run 20) | sign-off | met |
-| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 312.4 ps at SS (run 20; run 18 5 pins, 373.0 ps) | sign-off | met |
-| Port buffers | every port buffered | tile passes (run 15); top passes (run 20, a buffer ahead of each `scan_out`) | sign-off | met |
-| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 20, sign-off | met |
-| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 20, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 20, sign-off | met on the windows checked |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 20; run 17 1.85% and 2.17%) | runs 15 and 20, sign-off | met |
-| RTL against the final netlist | proved | passes at both levels | runs 15 and 20, sign-off | met |
-| Gate-level simulation | passes | tile passes (run 15); top passes its 20 items (run 20) | sign-off | met |
-| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 20) | sign-off | met |
-| SLVT share | at most 32% | 2.8% over both levels (633,970 cells) | `make check-gating`, run 15 tile and run 20 top | met |
-| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 20 | met |
+| Setup at SS with 5% OCV, top | met | +23.4 ps at SS (TT +61.8 ps, FF +251.1 ps), after the routing ECO's 14 delay buffers on 7 clock-gate clocks | run 21, sign-off | met |
+| Hold, top | met | +11.2 ps (SS), +7.2 ps (TT), +2.2 ps (FF) | run 21, sign-off | met |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 810.6 ps and 225.4 ps flat at SS (`make check-clock`, run 15 tile in run 21 top, both extracted; lowest insertion 785.2 ps in run 17; three clock structures tried, `signoff/pending`) | runs 15 and 21 | open |
+| Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 46.3 ps (run 21) | runs 15 and 21, sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 45.4 ps at SS, 37.5 ps at TT, 35.0 ps at FF (run 21) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 318.1 ps at SS (run 21) | sign-off | met |
+| Port buffers | every port buffered | tile passes (run 15); top passes (run 21, a buffer ahead of each `scan_out`) | sign-off | met |
+| Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 21, sign-off | met |
+| DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 21, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 21, sign-off | met on the windows checked |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.21% (run 15); top 1.48% on VSS and on VDD (run 21; run 17 1.85% and 2.17%) | runs 15 and 21, sign-off | met |
+| RTL against the final netlist | proved | passes at both levels | runs 15 and 21, sign-off | met |
+| Gate-level simulation | passes | tile passes (run 15, and on the bench of cbd8205); top passes its 20 items (run 21) | sign-off | met |
+| Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 21) | sign-off | met |
+| SLVT share | at most 32% | 2.9% over both levels (629,732 cells) | `make check-gating`, run 15 tile and run 21 top | met |
+| Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 21 | met |
 | Idle power | at most 15% of full load | 14.7% of 155.9 mW (22.9 mW) | `make check-power`, run 15 tile and run 20 top, extracted | met, by 0.3 point |
 | Quarter-load power | at most 40% of full load | 47.5% (74.1 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
@@ -65,26 +65,25 @@ parts that the tile does not reach or that its settings leave off.
 The power figures come from `make check-power` on the final netlists and
 their extracted parasitics of run 15's tile and run 20's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
-12) puts 71.6% of idle power in the clock tree above the gates. Flat timing
-(`make check-timing` on runs 15 and 20) meets setup and hold in func at SS
-and FF, and misses output hold at FF in shift by 1.2 ps on `req3_valid`.
+12) puts 71.6% of idle power in the clock tree above the gates. Run 21's
+top was not measured for power. Flat timing (`make check-timing` on runs 15 and 21) meets setup and hold in
+both modes at SS and FF.
 The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
 
-The whole sign-off runs of runs 19 and 20 (`signoff run signoff/sae.toml -D
-flow=build/flowN --record`, 67 and 63 minutes at 12 and 14 jobs) against the
-last runs before them:
+Run 21's whole sign-off (`signoff run signoff/sae.toml -D flow=build/flow21
+--record`, 69 minutes at 12 jobs) against run 20's, whose figures run 19's
+repeat except hold at TT (`runs/`, top with a quicker global route):
 
-| Target | Limit | Run 17 (whole sign-off) | Run 18 (ir, slack, electrical, clocks) | Run 19 (whole sign-off) |
-|---|---|---|---|---|
-| Setup, top | met | +3.1 ps at SS | -25.3 ps at SS on 2 endpoints (clock-gate enables) | +9.5 ps at SS |
-| Hold, top | met | -23.1 ps at FF, 171 endpoints | -1.2 ps at FF (2 endpoints), -0.3 ps at TT (1) | +6.4 ps at FF, -0.5 ps at TT (1) |
-| Slew of data pins, top | 320 ps | 31 pins at SS, worst 368.3 ps | 5 pins at SS, worst 373.0 ps; 1 at TT | none over, worst 312.4 ps |
-| Static IR drop, top | 2% | VSS 1.85%, VDD 2.17% | VSS 1.48%, VDD 1.48% | VSS 1.48%, VDD 1.48% |
-| Checks passed | all | 25 | not a whole run | 27 (slack fails on TT hold; electrical and slack fail on two pending rows that nothing fails under any more, now removed) |
-
-Run 20 gives the same figures as run 19 but for hold at TT, +8.4 ps, and ends SIGNOFF PASS with 29 checks passed.
+| Target | Limit | Run 20 | Run 21 |
+|---|---|---|---|
+| Setup, top | met | +9.5 ps at SS | +23.4 ps at SS |
+| Hold, top | met | +12.8 / +8.4 / +6.4 ps at SS / TT / FF | +11.2 / +7.2 / +2.2 ps |
+| Slew of data pins, top | 320 ps | worst 312.4 ps | worst 318.1 ps |
+| Port skew, top | 50 ps | 40.3 ps at SS | 45.4 ps at SS |
+| Static IR drop, top | 2% | 1.48% on both nets | 1.48% on both nets |
+| Checks passed | all | 29 | 29 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -97,7 +96,7 @@ Open items stand in `signoff/pending` with their figures.
 | `sae_tile` | 109.3 x 168.5 um (run 15) | 65.9% routed | 69,313 placed cells | 16,703 |
 | `sae` | 488.2 x 732.2 um (run 17) | 53.7% at floorplan, tiles and SRAMs at full area | 102,871 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 15's tile and run 20's top (generated by the final stage of the flow).
+The pictures are of run 15's tile and run 21's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -139,7 +138,7 @@ floor and no sink below the gate ends later than the top's latest register or
 SRAM clock pin before the first buffer), setup repair and hold repair, then placement of the new cells alone
 and an incremental route. It times SS, FF and TT, with the tile's slow view
 standing in for its typical one as in sign-off. The router's first passes still cover the whole
-block, so this costs about an hour at 14 threads. Both levels then move cells of
+block, so this costs 1 to 1.5 hours at 14 threads. Both levels then move cells of
 failing paths between threshold voltages (SLVT for setup, RVT for hold),
 which changes no wire. The tile's routing ECO is off. At
 the top, the clock-tree stage hangs the request ports' clock gates and their
@@ -154,17 +153,42 @@ The top's grid puts one M6 strap pair across each tile's middle. Stages rerun wh
 their inputs changes. Outputs go to `build/`; the sign-off configurations take
 the build folder as `-D flow=FOLDER`.
 
+### Build time
+
+`make signoff` from a clean checkout has not been run. Its stages, as last
+measured on this 15-core machine:
+
+| Stage | Tile (run 15, 8 threads in route) | Top (run 21, 14 threads from global route) |
+|---|---|---|
+| Synthesis | about 7 min (landing run) | 0.3 min |
+| Floorplan, power grid, placement | 5.5 min | 18.8 min (run 18) |
+| Clock tree | 4.2 min | 5.4 min (run 18) |
+| Global route | 10.9 min | 46.8 min (run 18: 3 h 6 min) |
+| Detailed route | 1 h 57 min | 1 h 33 min |
+| ECO | 2.3 min | 1 h 31 min (its detailed route 82 min) |
+| Final | 3.9 min | 3.4 min |
+| Sign-off | about 20 min (run 15) | 69 min at 12 jobs (run 21) |
+
+The two levels' detailed routes take 27 to 32 GB each, so they cannot run
+side by side, and the top waits for the tile's views. In sequence, with the
+views and the project checks, the build takes about nine hours,
+more than one working session. Starting the top on the tile's clock-tree
+views (`TILE_VIEWS_FROM=cts`) would let its placement, clock tree and global
+route run beside the tile's detailed route and save about an hour; the ECO's
+detailed route, whose first passes cover the whole block, is the largest
+remaining cost.
+
 The project's own checks cover what `signoff` does not:
 
 | Target | Check | Last result |
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 20 top: 2.8% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 20's top (10 chains, 8 through the tiles), 0 bits wrong |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 21 top: 2.9% SLVT, 98.4% gated |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 20's top (10 chains, 8 through the tiles), 0 bits wrong; not rerun on run 21 |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 846.7 ps and 261.8 ps (run 15 tile in run 20 top, both extracted; run 17 785.2 and 239.0 ps) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.9 mW, quarter 47.5%, idle 14.7% (run 15 tile and run 20 top; run 17 top 155.3 mW, 47.5%, 14.8%) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: func meets setup and hold at SS and FF (hold +7.5 and +3.1 ps); shift misses output hold at FF by 1.2 ps on `req3_valid`; no unconstrained endpoint in both modes (run 15 tile and run 20 top; run 17 read hold -9.4 and -10.2 ps in func) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 15 tile and run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
@@ -187,20 +211,20 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 
 The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
-built from run 15's tile and run 20's top (24 files, `VIEWS PASS`); the
+built from run 15's tile and run 21's top (24 files, `VIEWS PASS`); the
 tile's ss and ff Liberty equal the final stage's. The top's SDC leaves the
 clock ports' driving cell out when views are written, as the tile's does;
 the top's Liberty views have not been compared with flat timing. Both levels
-of these views passed sign-off (runs 15 and 20).
+of these views passed sign-off (runs 15 and 21).
 
 ## Release 1.0
 
-Release 1.0 is not made. Both levels sign off (tile run 15, top run 20), but
-the project's own checks on the flat clock budget, flat shift hold and the
-quarter-load power ratio fail (`signoff/pending`), and `make signoff` has
-not been run from a clean checkout:
-the top's global route took 3 h 6 min in run 18, so the whole build does
-not yet fit one working session.
+Release 1.0 is not made. Both levels sign off (tile run 15, top run 21), but
+the project's own checks on the flat clock budget (810.6 ps and 225.4 ps
+against 590 ps and 100 ps) and the quarter-load power ratio (47.5% against
+40%) fail (`signoff/pending`), `make signoff` has not been run from a clean
+checkout, since the whole build takes about nine hours (Build time, above),
+and `signoff run --release` has not been run at either level.
 
 ## Repository
 
