@@ -216,15 +216,22 @@ $(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
 $(TOP)/cts.sig: flow/cts_gates.tcl flow/cts_ports.tcl
 $(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
 
-# Both levels to GDS, then sign-off of each and the project's own checks. The tile is
-# signed off first, because the top's run reads the tile's report.
-SIGNOFF_JOBS ?= 4
+# Both levels to GDS, then sign-off of each and the project's own checks. The tile's
+# sign-off runs while the top is built, since only the top's sign-off reads its report.
+# The thread count is pinned, so that a rerun repeats the layout: 14 threads for each
+# OpenROAD stage and 10 sign-off jobs on this 15-core, 47 GB machine.
+SIGNOFF_THREADS ?= 14
+SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff:
-	$(MAKE) final-tile THREADS=$(THREADS)
+	$(MAKE) final-tile THREADS=$(SIGNOFF_THREADS)
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/sae_tile.toml -D flow=$(BUILD) --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) final-top THREADS=$(THREADS) || exit 1; \
+	signoff run signoff/sae_tile.toml -D flow=$(BUILD) --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) \
+	  > build/signoff/sae_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) final-top THREADS=$(SIGNOFF_THREADS) || { wait $$tile; tail -5 build/signoff/sae_tile.log; exit 1; }; \
+	wait $$tile || status=1; \
+	tail -5 build/signoff/sae_tile.log; \
 	signoff run signoff/sae.toml -D flow=$(BUILD) --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k checks check-timing || status=1; \
