@@ -22,11 +22,11 @@ sae,synth_cells,38123
 sae,timed_endpoints,51018
 sae,wire_length_um,2.58082e+06
 sae_tile,bench_batch_cycles,475
-sae_tile,bench_idle_end_ns,12493
-sae_tile,bench_idle_start_ns,9492
-sae_tile,bench_quarter_end_ns,8355
+sae_tile,bench_idle_end_ns,12413
+sae_tile,bench_idle_start_ns,9412
+sae_tile,bench_quarter_end_ns,8277
 sae_tile,bench_quarter_records_per_kcycle,999
-sae_tile,bench_quarter_start_ns,162
+sae_tile,bench_quarter_start_ns,84
 sae_tile,bench_records_per_kcycle,4000
 sae_tile,bench_stream_order_batch_cycles,477
 sae_tile,bench_uniform_records_per_kcycle,2593
@@ -37,7 +37,7 @@ sae_tile,excepted_endpoints,0
 sae_tile,exceptions,2
 sae_tile,hold_slack_ns,0.003098
 sae_tile,period_ns,1
-sae_tile,power_mw,12.5391
+sae_tile,power_mw,12.7014
 sae_tile,setup_slack_ns,0.004656
 sae_tile,synth_cells,64696
 sae_tile,timed_endpoints,68962

@@ -224,11 +224,13 @@ the project's own checks on the flat clock budget (810.6 ps and 225.4 ps
 against 590 ps and 100 ps) and the quarter-load power ratio (47.5% against
 40%) fail (`signoff/pending`), `make signoff` has not been run from a clean
 checkout, since the whole build takes about nine hours (Build time, above).
-`signoff run signoff/sae_tile.toml --release` on run 15's tile, with the bench
-of cbd8205, passes 27 checks and fails only `record`: the bench's shorter
-power-up reset moves `bench_quarter_start_ns` from the recorded 162 ns to
-84 ns, and the tile's figures were recorded before that bench. The top's
-release run has not been made.
+The tile's whole sign-off on run 15 was recorded again with the bench of
+cbd8205 (`--record`, SIGNOFF PASS, 27 passed), since that bench's shorter
+power-up reset moves `bench_quarter_start_ns` from 162 ns to 84 ns and the
+tile's bench power from 12.54 mW to 12.70 mW. `signoff run
+signoff/sae_tile.toml --release` on run 15's tile then ends SIGNOFF PASS
+sae_tile with 28 checks passed, `record` among them. The top's release run
+has not been made.
 
 ## Repository
 
