@@ -317,8 +317,8 @@ Power
 -----
 
 Standard-cell power of both levels, from ``make check-power`` on run 15's
-tile and run 20's top with extracted parasitics, at the typical corner, with
-the testbench's activity (run 17's top read 155.3, 73.8 and 22.9 mW).
+tile and run 21's top with extracted parasitics, at the typical corner, with
+the testbench's activity (run 20's top read 155.9, 74.1 and 22.9 mW).
 
 .. list-table::
    :header-rows: 1
@@ -333,15 +333,15 @@ the testbench's activity (run 17's top read 155.3, 73.8 and 22.9 mW).
    * - Full
      - Workload run, four records per cycle
      - 120.7 mW
-     - 35.2 mW
-     - 155.9 mW
+     - 34.2 mW
+     - 154.9 mW
      - 100%
      - Reference
    * - Quarter
      - One record per cycle, uniform addresses
      - 53.1 mW
-     - 21.0 mW
-     - 74.1 mW
+     - 20.5 mW
+     - 73.6 mW
      - 47.5%
      - 40%, missed
    * - Idle
@@ -349,7 +349,7 @@ the testbench's activity (run 17's top read 155.3, 73.8 and 22.9 mW).
      - 17.7 mW
      - 5.2 mW
      - 22.9 mW
-     - 14.7%
+     - 14.8%
      - 15%, met
 
 These figures leave out the 24 SRAMs. Most of the idle power is the part of
@@ -358,11 +358,12 @@ tile and run 12's top, *Runs*, power by unit and class; not repeated on later
 runs).
 
 For the chip's supply the whole block counts. The sign-off power check of
-run 20 gives 230.8 mW over the whole workload run at TT: 29.7 mW in the
+run 21 gives 230.8 mW over the whole workload run at TT: 29.3 mW in the
 top's own cells, 100.3 mW in the eight tiles (each at its own sign-off
-figure of 12.54 mW, run 15), and 100.8 mW in the SRAMs. The SRAM figure is
-28.8 mW from the typical-only SRAM model plus the 3 mW per SRAM that the
-specification assumes, so the total is an estimate. It covers the whole run,
+figure of 12.54 mW, run 15, on the bench before cbd8205; 12.70 mW on that
+bench), and 101.2 mW in the SRAMs. The SRAM figure is 29.2 mW from the
+typical-only SRAM model plus the 3 mW per SRAM that the specification
+assumes, so the total is an estimate. It covers the whole run,
 where ``make check-power`` takes a window from the cycle in which every tile
 has closed its first batch, so the two do not agree line by line.
 
@@ -457,10 +458,12 @@ its instance.
      - Views
    * - Setup
      - SS (0.63 V, 100 C)
-     - SS Liberty, or netlist with SS SPEF and the ``func`` SDC, 5% OCV
+     - Netlists with SS SPEF and the ``func`` SDC, 5% OCV (SS Liberty for
+       early timing only, see below)
    * - Hold
      - SS and FF
-     - SS and FF Liberty or SPEF, both modes
+     - Netlists with SS and FF SPEF, both modes (Liberty for early timing
+       only)
    * - Power, IR drop, clock slew
      - TT (0.70 V)
      - TT Liberty and SPEF
@@ -478,11 +481,21 @@ the 24 SRAMs, and the chip's DRC and LVS see their abstract only.
 
 The views were last built from run 15's tile and run 21's top (24 files),
 whose LEF has the 10.8 um strap pitch. The tile's ss and ff Liberty are the
-same as its final stage's. The top's Liberty views are
-written without the clock pin's driving cell, which would otherwise be counted
-into every arc. They have not been compared with flat timing since that
-change. The tile's views are those of a signed-off level. The top is not
-signed off, so neither are its views.
+same as its final stage's.
+
+The top's Liberty views are kinder than the block. ``make check-views``
+compares each port arc of ``sae_ss.lib`` with flat timing of run 21 and
+finds 11,060 of 11,168 values kinder by more than 1 ps: hold up to 86.0 ps
+(``host_data[250]``), early clock-to-output up to 82.7 ps (``req1_valid``),
+late clock-to-output up to 133.8 ps (``scan_out[8]``), and a latest clock
+sink at 470.0 ps where flat timing finds 885.5 ps. The views carry neither
+the 5% OCV derates, which ``write_timing_model`` leaves out, nor the clock
+port's driving cell, which was left out because the model counted its delay
+into every arc. Until the views are rebuilt, the chip's sign-off should time
+the block flat from ``sae.v`` and ``sae_tile.v`` with their SPEF (each tile's
+under its instance) and the ``func`` and ``shift`` SDCs, with 5% OCV. The
+Liberty views serve floorplanning and early timing only (*Runs*, the top's
+Liberty views against flat timing).
 
 Estimates from the SRAM model
 -----------------------------
@@ -546,8 +559,11 @@ in run 21. The items that still reach the chip are the project's own checks:
      - 810.6 ps and 225.4 ps (run 21; lowest insertion 785.2 ps, run 17)
      - 590 ps and 100 ps
    * - Quarter-load power
-     - 47.5% of full load (run 20)
+     - 47.5% of full load (run 21)
      - 40%
+   * - Liberty views against flat timing
+     - 11,060 of 11,168 port values kinder, up to 133.8 ps (SS, run 21)
+     - No value kinder than flat
 
 Flat timing passes on run 21 in both modes. Through the views the port
 budgets count from the top's own registers, and flat from every register,

@@ -90,3 +90,4 @@ its whole sign-off run, which passes.
 .. include:: top-tile-straps.rst
 .. include:: top-eco-skew.rst
 .. include:: top-quick-grt.rst
+.. include:: views-flat.rst

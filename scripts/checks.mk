@@ -17,9 +17,10 @@ latest_db = $(firstword $(foreach stage,final route cts place pdn floorplan,$(wi
 	check-clock check-clock-negative \
 	check-power check-power-negative
 
-checks: check-xsim check-gating check-scanshift check-floorplan-figures check-clock check-power check-timing
+checks: check-xsim check-gating check-scanshift check-floorplan-figures check-clock check-power check-timing check-views
 checks-negative: check-xsim-negative check-gating-negative check-scanshift-negative \
-	check-floorplan-figures-negative check-clock-negative check-power-negative check-timing-negative
+	check-floorplan-figures-negative check-clock-negative check-power-negative check-timing-negative \
+	check-views-negative
 
 # Four-state reset check
 check-xsim:
@@ -147,3 +148,34 @@ check-timing-negative:
 	  awk -v victim="u_tile/$$victim" 'index($$1, victim) && $$5 + 0 < -500 && !seen[$$1]++ {print; n++} \
 	    END {print n + 0 " of 8 copies of " victim " miss setup by more than 500 ps"; exit n != 8}'
 	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy, and a reset first stage behind an inverter was listed as unconstrained"
+
+# Port arcs of the top's Liberty views at SS and FF against flat timing of the top and its tiles.
+# VIEWS names the tile's views for the flow, so the hand-off views come in as HANDOFF_VIEWS.
+.PHONY: check-views check-views-negative
+HANDOFF_VIEWS ?= $(CHECKS_FLOW)/views
+
+check-views:
+	@rm -rf $(CHECKS)/views
+	scripts/views_flat.sh $(HANDOFF_VIEWS) $(TIMING_TILE_DB) $(TIMING_TOP_DB) $(CHECKS)/views
+
+# Two copies of the fast view, one with the hold of host_valid 50 ps lower and one with the clock
+# to output of req0_valid 50 ps earlier, against the flat figures of check-views. Each must fail,
+# with its arc 50 ps kinder than in the view as built.
+check-views-negative:
+	@rm -rf $(CHECKS)/views_negative
+	@mkdir -p $(CHECKS)/views_negative
+	test -s $(CHECKS)/views/flat_ff.txt -a -s $(CHECKS)/views/arcs_ff.txt || \
+	  { echo "VIEWS NEGATIVE FAIL: no flat figures in $(CHECKS)/views, run check-views first"; exit 1; }
+	set -e; cd $(CHECKS)/views_negative; \
+	for case in "host_valid hold_rising hold_rise_from_clk" "req0_valid rising_edge clock_to_output_max_rise_from_clk"; do \
+	  set -- $$case; \
+	  python3 $(CURDIR)/scripts/views_compare.py shift $(abspath $(HANDOFF_VIEWS))/sae/sae_ff.lib $$1.lib $$1 $$2 clk -50; \
+	  ! python3 $(CURDIR)/scripts/views_compare.py compare --corner ff $$1.lib ../views/flat_ff.txt $$1_arcs.txt > $$1.log; \
+	  grep -x "VIEWS TIMING FAIL" $$1.log; \
+	  before=$$(awk -v port=$$1 -v arc=$$3 '$$2 == port && $$3 == arc {print $$1}' ../views/arcs_ff.txt); \
+	  after=$$(awk -v port=$$1 -v arc=$$3 '$$2 == port && $$3 == arc && $$7 == "kinder" {print $$1}' $$1_arcs.txt); \
+	  echo "$$1 $$3: kinder by $${before:-none} ps as built, $${after:-not listed} ps with the change"; \
+	  awk -v before="$$before" -v after="$$after" 'BEGIN {exit !(before != "" && after != "" && \
+	    after - before > 49.99 && after - before < 50.01)}'; \
+	done
+	@echo "VIEWS NEGATIVE PASS: a lower hold and an earlier clock to output were both refused"

@@ -28,9 +28,9 @@ Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
 and final stages of commit 197f3be) and its sign-off run. Top sign-off
 figures come from run 21 (run 18's databases to the clock tree, flow of
 a98ab11; global route to final of a630925; on run 15's tile) and its whole
-sign-off run, which passed. The project checks' figures come from run
-15's tile in run 21's top, and the power figures from run 20's top. Bench and mutant figures come from the landing run of the commit
-that carries this README. The runs are described in `runs/`. The
+sign-off run, which passed. The project checks' figures, power among them,
+come from run 15's tile in run 21's top. Bench and mutant figures come from
+the landing run of the commit that carries this README. The runs are described in `runs/`. The
 clock-tree, global-route, ECO and final scripts changed after run 15 only in
 parts that the tile does not reach or that its settings leave off.
 
@@ -53,8 +53,8 @@ parts that the tile does not reach or that its settings leave off.
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 21) | sign-off | met |
 | SLVT share | at most 32% | 2.9% over both levels (629,732 cells) | `make check-gating`, run 15 tile and run 21 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 21 | met |
-| Idle power | at most 15% of full load | 14.7% of 155.9 mW (22.9 mW) | `make check-power`, run 15 tile and run 20 top, extracted | met, by 0.3 point |
-| Quarter-load power | at most 40% of full load | 47.5% (74.1 mW) | same | open |
+| Idle power | at most 15% of full load | 14.8% of 154.9 mW (22.9 mW) | `make check-power`, run 15 tile and run 21 top, extracted | met, by 0.2 point |
+| Quarter-load power | at most 40% of full load | 47.5% (73.6 mW) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
@@ -63,10 +63,9 @@ parts that the tile does not reach or that its settings leave off.
 | Cells | about 225,000 planned | 551,070 at synthesis (tile 64,696) | synthesis | planned size corrected in the plan |
 
 The power figures come from `make check-power` on the final netlists and
-their extracted parasitics of run 15's tile and run 20's top, with the bench's
+their extracted parasitics of run 15's tile and run 21's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
-12) puts 71.6% of idle power in the clock tree above the gates. Run 21's
-top was not measured for power. Flat timing (`make check-timing` on runs 15 and 21) meets setup and hold in
+12) puts 71.6% of idle power in the clock tree above the gates. Flat timing (`make check-timing` on runs 15 and 21) meets setup and hold in
 both modes at SS and FF.
 The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
@@ -187,7 +186,8 @@ The project's own checks cover what `signoff` does not:
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 20's top (10 chains, 8 through the tiles), 0 bits wrong; not rerun on run 21 |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 155.9 mW, quarter 47.5%, idle 14.7% (run 15 tile and run 20 top; run 17 top 155.3 mW, 47.5%, 14.8%) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
+| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (run 21, `runs/`, views against flat timing); FF not yet compared |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 15 tile and run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
@@ -213,9 +213,13 @@ The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
 built from run 15's tile and run 21's top (24 files, `VIEWS PASS`); the
 tile's ss and ff Liberty equal the final stage's. The top's SDC leaves the
-clock ports' driving cell out when views are written, as the tile's does;
-the top's Liberty views have not been compared with flat timing. Both levels
-of these views passed sign-off (runs 15 and 21).
+clock ports' driving cell out when views are written, as the tile's does.
+`make check-views` finds the top's Liberty views kinder than flat timing on
+11,060 of 11,168 port values at SS (run 21), by up to 133.8 ps, because
+they carry neither the OCV derates nor the clock driver. Until they are
+rebuilt, the integration notes send the chip's sign-off to the netlists and
+SPEF, timed flat. Both levels of these views passed sign-off (runs 15 and
+21).
 
 ## Release 1.0
 
