@@ -14,8 +14,7 @@ run 15's tile. The top's timing, slew, clock and IR figures below come from
 the whole sign-off runs of runs 19 and 20 where a table says so; run 21's
 sign-off meets every limit with figures close to them (*Runs*, top with a
 quicker global route). The flat clock figures and flat timing come from the
-project's checks on run 21, and the power at the three loads from run 20.
-The runs
+project's checks on run 21, the power at the three loads too. The runs
 are described in *Runs*.
 
 Outline and placement
@@ -536,11 +535,11 @@ Scan
 All flops are scan flops, and no chain mixes the two clocks. Chains 0 to 7
 pass through tiles 0 to 7. In mode ``func`` ``scan_en`` must be held low. In
 mode ``shift`` both clocks run at 200 MHz with ``scan_en`` high. In runs 16
-to 20, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
+to 21, chains 0 to 7 hold 16,711 flops each (a tile's 16,703 and eight of the
 top's), chain 8 holds 6,078 and chain 9 holds 89, so a load of the longest
 chain takes 83.6 us. Chains 0 to 7 and 9 deliver their data inverted at
 ``scan_out``, and chain 8 does not. ``make check-scanshift`` shifted a pattern
-through all ten chains of run 20 with run 15's tile and found no bit wrong. The delivery contains no test
+through all ten chains of run 21 with run 15's tile and found no bit wrong. The delivery contains no test
 patterns.
 
 Status

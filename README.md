@@ -183,7 +183,7 @@ The project's own checks cover what `signoff` does not:
 |---|---|---|
 | `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
 | `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 21 top: 2.9% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 20's top (10 chains, 8 through the tiles), 0 bits wrong; not rerun on run 21 |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 21's top (10 chains, 8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
