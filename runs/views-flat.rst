@@ -32,6 +32,16 @@ clock-to-output is up to 24.6 ps earlier in the view than flat even there
    ss:   port apb_penable has no arc (no flat path either)
    VIEWS TIMING FAIL
 
+**Run 21 at FF** (42 min, 9.3 GB)::
+
+   ff: 2794 pins, 3123 arcs, 11168 values compared with flat, 11066 kinder than flat by more than 1.0 ps, 1 other failures
+   ff:   clock to output max: 4922 kinder, worst scan_out[8] clock to output max rise from clk, view 737.9 ps, flat 810.3 ps (72.4 ps)
+   ff:   clock to output min: 4916 kinder, worst req3_addr[27] clock to output min rise from clk, view 546.9 ps, flat 497.5 ps (49.4 ps)
+   ff:   clock tree max: 4 kinder, worst clk clock tree max fall from clk, view 369.5 ps, flat 661.3 ps (291.8 ps)
+   ff:   hold: 653 kinder, worst scan_in[8] hold fall from clk, view 269.2 ps, flat 315.4 ps (46.2 ps)
+   ff:   setup: 569 kinder, worst scan_in[0] setup fall from clk, view -132.4 ps, flat -36.1 ps (96.4 ps)
+   VIEWS TIMING FAIL
+
 **Causes.** Splitting the flat figures into their parts gives:
 
 * ``write_timing_model`` leaves the SDC's 5% OCV derates out. They are
@@ -53,17 +63,22 @@ clock-to-output is up to 24.6 ps earlier in the view than flat even there
 the view nor flat timing has an arc for it; the check counts a port with no
 arc as a failure.
 
-**Negative test.** Two copies of the view, one with the hold of
-``host_valid`` 50 ps lower and one with the clock-to-output of ``req0_valid``
-50 ps earlier, were compared at SS by direct calls: each fails, with the arc
-kinder by 123.1 ps and 123.4 ps against 73.1 ps and 73.4 ps as built. A
-group carrying arcs that the parser does not read, an unknown
-``timing_type`` and an unreadable token each fail it too (tile view). The
-make target ``check-views-negative`` works on the FF figures and had not been
-run when this record was written.
+**Negative test.** ``make check-views-negative`` takes two copies of the
+fast view, one with the hold of ``host_valid`` 50 ps lower and one with the
+clock-to-output of ``req0_valid`` 50 ps earlier, and compares them with run
+21's flat figures at FF::
+
+   host_valid hold_rise_from_clk: kinder by 39.464 ps as built, 89.464 ps with the change
+   req0_valid clock_to_output_max_rise_from_clk: kinder by 38.096 ps as built, 88.096 ps with the change
+   VIEWS NEGATIVE PASS: a lower hold and an earlier clock to output were both refused
+
+The same two changes at SS, by direct calls, fail with 123.1 ps and 123.4 ps
+against 73.1 ps and 73.4 ps as built. A group carrying arcs that the parser
+does not read, an unknown ``timing_type`` and an unreadable token each fail
+it too (tile view).
 
 **Not done.** The fix: arcs raised to the flat figures, or views written
 with the derates and the clock driver, or an early view. The TT view,
 transition tables, and loads other than the SDC's were not compared. The
-reduced SPEF was compared with the views on the tile only. One SS session
+reduced SPEF was compared with the views on the tile only. The SS session
 took 37 min 51 s and 8.3 GB.

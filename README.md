@@ -187,7 +187,7 @@ The project's own checks cover what `signoff` does not:
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
-| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (run 21, `runs/`, views against flat timing); FF not yet compared |
+| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (run 21, `runs/`, views against flat timing); at FF 11,066 kinder, worst hold 46.2 ps |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 15 tile and run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
