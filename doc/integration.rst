@@ -484,8 +484,8 @@ same as its final stage's.
 
 The top's Liberty views are kinder than the block. ``make check-views``
 compares each port arc of ``sae_ss.lib`` with flat timing of run 21 and
-finds 11,060 of 11,168 values kinder by more than 1 ps: hold up to 86.0 ps
-(``host_data[250]``), early clock-to-output up to 82.7 ps (``req1_valid``),
+finds 11,060 of 11,168 values kinder by more than 1 ps (11,066 at FF): hold
+up to 86.0 ps (``host_data[250]``; 46.2 ps at FF), early clock-to-output up to 82.7 ps (``req1_valid``),
 late clock-to-output up to 133.8 ps (``scan_out[8]``), and a latest clock
 sink at 470.0 ps where flat timing finds 885.5 ps. The views carry neither
 the 5% OCV derates, which ``write_timing_model`` leaves out, nor the clock

@@ -30,6 +30,8 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 19     sae       GDS, sign-off   451797f  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 20     sae       GDS, sign-off   7abc79b  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 21     sae       GDS, sign-off   a630925  +23.4   0        +2.2     0         0       357,450   `top-quick-grt`_
+22     sae_tile  GDS, sign-off   c5c519f  +4.7    0        +3.1     0         0       18,414    `clean-build`_
+22     sae       global route    c5c519f  -48.2   -138.7   +1.5     0         n/a     n/a       `clean-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -66,7 +68,10 @@ sign-off drc on the windows that the deck ran on. Run 20 is run 19 with the
 ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
 +8.4 ps). Run 21 takes run 18's clock tree (flow of a98ab11) through the global
 route, detailed route, ECO and final stages of a630925; its figures are from
-its whole sign-off run, which passes.
+its whole sign-off run, which passes. Run 22 is ``make signoff`` on a clean
+checkout of c5c519f; the tile's figures are from its sign-off run (which
+fails on ``record`` alone), the top's from its global route, where it had
+reached the detailed route when this table was written.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -91,3 +96,4 @@ its whole sign-off run, which passes.
 .. include:: top-eco-skew.rst
 .. include:: top-quick-grt.rst
 .. include:: views-flat.rst
+.. include:: clean-build.rst

@@ -16,10 +16,12 @@ SIGNOFF PASS (27 and 29 checks passed), at their outline goals. Run 21 takes
 run 18's clock tree (flow of a98ab11, with the M6 straps through the tile
 middles) through the global route, detailed route, ECO and final stages of
 a630925, and it was signed off on the bench of cbd8205. Its figures come
-from a build that started from run 18's databases, not from one `make
-signoff` on a clean checkout, and release 1.0 is not made. The project's own
-checks still fail on the flat clock budget and the quarter-load power ratio
-(see the tables below); flat timing now passes. The RTL is frozen (see RTL
+from a build that started from run 18's databases. Run 22, `make signoff`
+on a clean checkout, repeats run 15's tile exactly and run 21's top as far
+as it has come (global route), but has not finished, and release 1.0 is not
+made. The project's own checks still fail on the flat clock budget, the
+quarter-load power ratio and the top's Liberty views against flat timing
+(see the tables below); flat timing passes. The RTL is frozen (see RTL
 freeze).
 
 ## Targets and results
@@ -154,28 +156,38 @@ the build folder as `-D flow=FOLDER`.
 
 ### Build time
 
-`make signoff` from a clean checkout has not been run. Its stages, as last
-measured on this 15-core machine:
+`make signoff` pins 14 threads for each OpenROAD stage and 10 sign-off jobs
+(`SIGNOFF_THREADS`, `SIGNOFF_JOBS`), and signs the tile off while the top is
+built. Run 22 is that command on a clean checkout of c5c519f, started at
+08:50 UTC on a machine shared with other runs (`runs/`, build from a clean
+checkout). Its tile repeats run 15 byte for byte in netlist and views, and
+its top repeats run 21 through global route. It had reached the top's
+detailed route after 4 h 37 min, and had not finished when this README was
+written:
 
-| Stage | Tile (run 15, 8 threads in route) | Top (run 21, 14 threads from global route) |
-|---|---|---|
-| Synthesis | about 7 min (landing run) | 0.3 min |
-| Floorplan, power grid, placement | 5.5 min | 18.8 min (run 18) |
-| Clock tree | 4.2 min | 5.4 min (run 18) |
-| Global route | 10.9 min | 46.8 min (run 18: 3 h 6 min) |
-| Detailed route | 1 h 57 min | 1 h 33 min |
-| ECO | 2.3 min | 1 h 31 min (its detailed route 82 min) |
-| Final | 3.9 min | 3.4 min |
-| Sign-off | about 20 min (run 15) | 69 min at 12 jobs (run 21) |
+| Stage | Tile, run 22 | Top, run 22 | Top, run 21 |
+|---|---|---|---|
+| Synthesis | 1.6 min | 0.5 min | 0.3 min |
+| Floorplan, power grid, placement | 11.5 min | 32.2 min | 18.8 min (run 18) |
+| Clock tree | 5.8 min | 7.7 min | 5.4 min (run 18) |
+| Global route | 15.0 min | 56.3 min | 46.8 min |
+| Detailed route | 2 h 14 min | running | 1 h 33 min |
+| ECO | 3.1 min | not reached | 1 h 31 min (its detailed route 82 min) |
+| Final and views | 7.6 min | not reached | 3.4 min |
+| Sign-off | 31 min, beside the top's build | not reached | 69 min at 12 jobs |
 
-The two levels' detailed routes take 27 to 32 GB each, so they cannot run
-side by side, and the top waits for the tile's views. In sequence, with the
-views and the project checks, the build takes about nine hours,
-more than one working session. Starting the top on the tile's clock-tree
-views (`TILE_VIEWS_FROM=cts`) would let its placement, clock tree and global
-route run beside the tile's detailed route and save about an hour; the ECO's
-detailed route, whose first passes cover the whole block, is the largest
-remaining cost.
+Together with the project checks (about an hour) the whole build takes
+about nine and a half hours, more than one working session; the runs of
+one session can carry it only as far as the top's routing ECO. The two
+levels' detailed routes take 27 to 32 GB each, so they cannot run side by
+side, and the top waits for the tile's views. The top's ECO reroutes the
+whole block: a detailed route on a routed database starts again from the
+guides of every net, in a new session and in the same one alike (tried on a
+small block), so it costs as much as the first. Starting the top on the
+tile's clock-tree views (`TILE_VIEWS_FROM=cts`) would let its placement,
+clock tree and global route run beside the tile's detailed route and save
+about an hour and a quarter, at the price of hold that runs 17 and 18 showed
+to differ by up to 13 ps at the tile's outputs.
 
 The project's own checks cover what `signoff` does not:
 
@@ -225,16 +237,22 @@ SPEF, timed flat. Both levels of these views passed sign-off (runs 15 and
 
 Release 1.0 is not made. Both levels sign off (tile run 15, top run 21), but
 the project's own checks on the flat clock budget (810.6 ps and 225.4 ps
-against 590 ps and 100 ps) and the quarter-load power ratio (47.5% against
-40%) fail (`signoff/pending`), `make signoff` has not been run from a clean
-checkout, since the whole build takes about nine hours (Build time, above).
+against 590 ps and 100 ps), the quarter-load power ratio (47.5% against
+40%) and the top's Liberty views (kinder than flat timing by up to 133.8 ps)
+fail (`signoff/pending`), and `make signoff` from a clean checkout (run 22)
+has not finished, since the whole build takes about nine and a half hours
+(Build time, above). In run 22 the tile's sign-off ends SIGNOFF FAIL on
+`record` alone: the clone's record of c5c519f held the tile's figures from
+before the bench of cbd8205.
 The tile's whole sign-off on run 15 was recorded again with the bench of
 cbd8205 (`--record`, SIGNOFF PASS, 27 passed), since that bench's shorter
 power-up reset moves `bench_quarter_start_ns` from 162 ns to 84 ns and the
 tile's bench power from 12.54 mW to 12.70 mW. `signoff run
 signoff/sae_tile.toml --release` on run 15's tile then ends SIGNOFF PASS
 sae_tile with 28 checks passed, `record` among them. The top's release run
-has not been made.
+on run 21 (`--release`, 6 jobs) was started beside run 22's build and ended
+by the kernel for memory after 11 of its checks had passed, so it has no
+verdict.
 
 ## Repository
 
