@@ -176,7 +176,9 @@ written:
 | Final and views | 7.6 min | not reached | 3.4 min |
 | Sign-off | 31 min, beside the top's build | not reached | 69 min at 12 jobs |
 
-Together with the project checks (about an hour) the whole build takes
+Together with the project checks, which `make signoff` runs four at a
+time (scan shift, power and the views against flat timing took 70, 80 and
+80 minutes each on this machine beside other runs), the whole build takes
 about nine and a half hours, more than one working session; the runs of
 one session can carry it only as far as the top's routing ECO. The two
 levels' detailed routes take 27 to 32 GB each, so they cannot run side by
