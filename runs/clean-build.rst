@@ -73,14 +73,25 @@ Global route                46.8 min            56.3 min
 ==========================  ==================  ==================
 
 The top's detailed route started at 13:27 UTC, 4 h 37 min into the run.
+Twelve minutes later, at 25.9 GB in its first pass, the kernel ended it for
+memory, when a second build of the tile and its sign-off had been started
+beside it in another checkout. ``make signoff`` was started again in the
+clone at 13:58. It rebuilt the tile's synthesis, whose netlist came out the
+same file, and then began the tile's floorplan again, although the
+floorplan's signature file was unchanged; it was stopped there, before any
+database was written. The cause was not found: on a copy of the clone, with
+only the synthesis out of date, make rebuilt the netlist and then left the
+floorplan alone, as intended. The top's stages were started again at 14:03
+with ``make final-top``, with every tile file held by ``make -o`` as in the
+earlier runs, and the detailed route was running when this record was
+written.
+
 With the top's detailed route and ECO (about 3 h in run 21), its sign-off
-(about 70 min), the views and the project checks (about an hour), the
-whole build takes about nine and a half hours, more than one session.
-Stages redo themselves only when the content of their inputs changes, so
-``make signoff`` run again in the same clone goes on from the last stage
-that was written. The rest of run 22 and the top's release run are not
-done.
+(about 70 min), the views and the project checks, the whole build takes
+about nine and a half hours, more than one session. The rest of run 22 and
+the top's release run are not done.
 
 **Not done or not checked.** The top's detailed route, ECO, final stage and
 sign-off of run 22; its views and project checks; a quiet-machine figure
-for the tile's detailed route at 14 threads.
+for the tile's detailed route at 14 threads; the cause of the tile rebuild
+on the resumed ``make signoff``.

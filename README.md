@@ -162,7 +162,12 @@ built. Run 22 is that command on a clean checkout of c5c519f, started at
 08:50 UTC on a machine shared with other runs (`runs/`, build from a clean
 checkout). Its tile repeats run 15 byte for byte in netlist and views, and
 its top repeats run 21 through global route. It had reached the top's
-detailed route after 4 h 37 min, and had not finished when this README was
+detailed route after 4 h 37 min, when the kernel ended that route for
+memory beside another build. Resumed, `make signoff` rebuilt the tile's
+synthesis (same netlist) and began its floorplan again although the
+floorplan's signature was unchanged, a fault of the stage signatures whose
+cause is not found. The top's stages were started again with the tile's
+files held (`make -o`), and run 22 had not finished when this README was
 written:
 
 | Stage | Tile, run 22 | Top, run 22 | Top, run 21 |
