@@ -546,7 +546,10 @@ Status
 ------
 
 Both levels are signed off: the tile in run 15 and the top, with its views,
-in run 21. The items that still reach the chip are the project's own checks:
+in run 21. Run 22, a build from a clean checkout, repeats both (the same
+final netlists) and passes the release runs of both levels; release 1.0
+gives its figures. The items that still reach the chip are the project's
+own checks:
 
 .. list-table::
    :header-rows: 1
@@ -555,13 +558,13 @@ in run 21. The items that still reach the chip are the project's own checks:
      - Figure
      - Limit
    * - Flat insertion delay and skew, SS
-     - 810.6 ps and 225.4 ps (run 21; lowest insertion 785.2 ps, run 17)
+     - 810.6 ps and 225.4 ps (runs 21 and 22; lowest insertion 785.2 ps, run 17)
      - 590 ps and 100 ps
    * - Quarter-load power
-     - 47.5% of full load (run 21)
+     - 47.5% of full load (runs 21 and 22)
      - 40%
    * - Liberty views against flat timing
-     - 11,060 of 11,168 port values kinder, up to 133.8 ps (SS, run 21)
+     - 11,060 of 11,168 port values kinder, up to 133.8 ps (SS, runs 21 and 22)
      - No value kinder than flat
 
 Flat timing passes on run 21 in both modes. Through the views the port

@@ -31,7 +31,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 20     sae       GDS, sign-off   7abc79b  +9.5    0        +6.4     0         0       357,450   `top-eco-skew`_
 21     sae       GDS, sign-off   a630925  +23.4   0        +2.2     0         0       357,450   `top-quick-grt`_
 22     sae_tile  GDS, sign-off   c5c519f  +4.7    0        +3.1     0         0       18,414    `clean-build`_
-22     sae       global route    c5c519f  -48.2   -138.7   +1.5     0         n/a     n/a       `clean-build`_
+22     sae       GDS, sign-off   c5c519f  +23.4   0        +2.2     0         0       357,450   `clean-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -69,9 +69,9 @@ ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
 +8.4 ps). Run 21 takes run 18's clock tree (flow of a98ab11) through the global
 route, detailed route, ECO and final stages of a630925; its figures are from
 its whole sign-off run, which passes. Run 22 is ``make signoff`` on a clean
-checkout of c5c519f; the tile's figures are from its sign-off run (which
-fails on ``record`` alone), the top's from its global route, where it had
-reached the detailed route when this table was written.
+checkout of c5c519f; its figures are from its release runs at 2fa5d35 on its
+databases (``build/flow22``). Its tile's final netlist and views are run
+15's and its top's final netlist is run 21's.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst

@@ -11,30 +11,26 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 ![Top level after routing (run 21, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-Both levels pass sign-off: the tile's run 15 and the top's run 21 each end
-SIGNOFF PASS (27 and 29 checks passed), at their outline goals. Run 21 takes
-run 18's clock tree (flow of a98ab11, with the M6 straps through the tile
-middles) through the global route, detailed route, ECO and final stages of
-a630925, and it was signed off on the bench of cbd8205. Its figures come
-from a build that started from run 18's databases. Run 22, `make signoff`
-on a clean checkout, repeats run 15's tile exactly and run 21's top as far
-as it has come (global route), but has not finished, and release 1.0 is not
-made. The project's own checks still fail on the flat clock budget, the
-quarter-load power ratio and the top's Liberty views against flat timing
-(see the tables below); flat timing passes. The RTL is frozen (see RTL
-freeze).
+Both levels pass sign-off. Run 22, `make signoff` on a clean checkout of
+c5c519f, repeats run 15's tile and run 21's top byte for byte in their final
+netlists, and its release runs end SIGNOFF PASS at both levels (tile 28
+checks, top 30 checks). The project's own checks still fail on the
+flat clock budget, the quarter-load power ratio and the top's Liberty
+views against flat timing (see the tables below); flat timing passes.
+Release 1.0 gives run 22's figures with these three items open (Release
+1.0, below). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Tile figures come from run 15 (commit 5554b7f to detailed route, the ECO
-and final stages of commit 197f3be) and its sign-off run. Top sign-off
-figures come from run 21 (run 18's databases to the clock tree, flow of
-a98ab11; global route to final of a630925; on run 15's tile) and its whole
-sign-off run, which passed. The project checks' figures, power among them,
-come from run 15's tile in run 21's top. Bench and mutant figures come from
-the landing run of the commit that carries this README. The runs are described in `runs/`. The
-clock-tree, global-route, ECO and final scripts changed after run 15 only in
-parts that the tile does not reach or that its settings leave off.
+Run 22 (`runs/`, build from a clean checkout) rebuilt both levels from
+commit c5c519f: its tile's final netlist and views are those of run 15, and
+its top's final netlist and final summary are those of run 21. Its release
+runs (`signoff run --release` at 2fa5d35 on run 22's databases) pass at both
+levels, and its project checks repeat run 21's. The table gives the
+figures of runs 15 and 21 as recorded there, which run 22 repeats; where a
+figure was measured on run 22 itself, the row says so. Bench and mutant
+figures come from the landing run of the commit that carries this README.
+The runs are described in `runs/`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -161,14 +157,14 @@ the build folder as `-D flow=FOLDER`.
 built. Run 22 is that command on a clean checkout of c5c519f, started at
 08:50 UTC on a machine shared with other runs (`runs/`, build from a clean
 checkout). Its tile repeats run 15 byte for byte in netlist and views, and
-its top repeats run 21 through global route. It had reached the top's
-detailed route after 4 h 37 min, when the kernel ended that route for
-memory beside another build. Resumed, `make signoff` rebuilt the tile's
-synthesis (same netlist) and began its floorplan again although the
+its top repeats run 21 byte for byte in its final netlist. It did not run
+through in one go: the kernel ended the top's first detailed route for
+memory beside another build, and the resumed `make signoff` rebuilt the
+tile's synthesis (same netlist) and began its floorplan again although the
 floorplan's signature was unchanged, a fault of the stage signatures whose
-cause is not found. The top's stages were started again with the tile's
-files held (`make -o`), and run 22 had not finished when this README was
-written:
+cause is not found. The top's stages were then run with the tile's files
+held (`make -o`), and finished in the next session; the remaining steps of
+the recipe were run one by one.
 
 | Stage | Tile, run 22 | Top, run 22 | Top, run 21 |
 |---|---|---|---|
@@ -176,38 +172,38 @@ written:
 | Floorplan, power grid, placement | 11.5 min | 32.2 min | 18.8 min (run 18) |
 | Clock tree | 5.8 min | 7.7 min | 5.4 min (run 18) |
 | Global route | 15.0 min | 56.3 min | 46.8 min |
-| Detailed route | 2 h 14 min | running | 1 h 33 min |
-| ECO | 3.1 min | not reached | 1 h 31 min (its detailed route 82 min) |
-| Final and views | 7.6 min | not reached | 3.4 min |
-| Sign-off | 31 min, beside the top's build | not reached | 69 min at 12 jobs |
+| Detailed route | 2 h 14 min | 1 h 17 min | 1 h 33 min |
+| ECO | 3.1 min | 1 h 5 min (its detailed route 58 min) | 1 h 31 min (82 min) |
+| Final and views | 7.6 min | 2.3 min | 3.4 min |
+| Sign-off | 31 min at 10 jobs, beside the top's build | 44.5 min at 10 jobs (release run) | 69 min at 12 jobs |
 
-Together with the project checks, which `make signoff` runs four at a
-time (scan shift, power and the views against flat timing took 70, 80 and
-80 minutes each on this machine beside other runs), the whole build takes
-about nine and a half hours, more than one working session; the runs of
-one session can carry it only as far as the top's routing ECO. The two
-levels' detailed routes take 27 to 32 GB each, so they cannot run side by
-side, and the top waits for the tile's views. The top's ECO reroutes the
-whole block: a detailed route on a routed database starts again from the
-guides of every net, in a new session and in the same one alike (tried on a
-small block), so it costs as much as the first. Starting the top on the
-tile's clock-tree views (`TILE_VIEWS_FROM=cts`) would let its placement,
-clock tree and global route run beside the tile's detailed route and save
-about an hour and a quarter, at the price of hold that runs 17 and 18 showed
-to differ by up to 13 ps at the tile's outputs.
+Both final databases are ready 7 h 0 min after the start (the tile's 2 h 59
+min and the top's stages, 4 h 1 min, one after the other). `make views` took
+9 min, and the project checks, two at a time beside the release runs,
+1 h 57 min. The whole build thus takes about nine hours, more than the part of a
+working session that a build can use. The two levels' detailed routes take
+27 to 32 GB each, so they cannot run side by side, and the top waits for the
+tile's views. The top's ECO reroutes the whole block: a detailed route on a
+routed database starts again from the guides of every net, in a new session
+and in the same one alike (tried on a small block), so it costs nearly as
+much as the first. Starting the top on the tile's clock-tree views
+(`TILE_VIEWS_FROM=cts`) would let its placement, clock tree and global route
+run beside the tile's detailed route and save about an hour and a quarter,
+at the price of hold that runs 17 and 18 showed to differ by up to 13 ps at
+the tile's outputs; it has not been tried in a whole build.
 
 The project's own checks cover what `signoff` does not:
 
 | Target | Check | Last result |
 |---|---|---|
-| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 15 tile and run 21 top: 2.9% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass: run 15's tile (2 chains) and run 21's top (10 chains, 8 through the tiles), 0 bits wrong |
-| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 57.8%, top 52.8% (run 12 floorplan), channels 10.80 um |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 15 tile and run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
-| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (run 21, `runs/`, views against flat timing); at FF 11,066 kinder, worst hold 46.2 ps |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 15 tile and run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
+| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass (run 22) |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 22 (as runs 15 and 21): 2.9% SLVT, 98.4% gated |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 22 (as runs 15 and 21): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (run 22) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 22, as run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 22, as run 15 tile in run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
+| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (runs 21 and 22, `runs/`, views against flat timing); at FF 11,066 kinder, worst hold 46.2 ps |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 22, as run 15 tile in run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
@@ -230,11 +226,12 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 
 The top's views read the tile's views of the same corner. `VIEWS_OUT` and
 `VIEWS_FROM` move the output and the build that is read. The views were
-built from run 15's tile and run 21's top (24 files, `VIEWS PASS`); the
+built from run 15's tile and run 21's top, and again from run 22 (24
+files, `VIEWS PASS`, 9 min); the
 tile's ss and ff Liberty equal the final stage's. The top's SDC leaves the
 clock ports' driving cell out when views are written, as the tile's does.
 `make check-views` finds the top's Liberty views kinder than flat timing on
-11,060 of 11,168 port values at SS (run 21), by up to 133.8 ps, because
+11,060 of 11,168 port values at SS (runs 21 and 22), by up to 133.8 ps, because
 they carry neither the OCV derates nor the clock driver. Until they are
 rebuilt, the integration notes send the chip's sign-off to the netlists and
 SPEF, timed flat. Both levels of these views passed sign-off (runs 15 and
@@ -242,24 +239,35 @@ SPEF, timed flat. Both levels of these views passed sign-off (runs 15 and
 
 ## Release 1.0
 
-Release 1.0 is not made. Both levels sign off (tile run 15, top run 21), but
-the project's own checks on the flat clock budget (810.6 ps and 225.4 ps
-against 590 ps and 100 ps), the quarter-load power ratio (47.5% against
-40%) and the top's Liberty views (kinder than flat timing by up to 133.8 ps)
-fail (`signoff/pending`), and `make signoff` from a clean checkout (run 22)
-has not finished, since the whole build takes about nine and a half hours
-(Build time, above). In run 22 the tile's sign-off ends SIGNOFF FAIL on
-`record` alone: the clone's record of c5c519f held the tile's figures from
-before the bench of cbd8205.
-The tile's whole sign-off on run 15 was recorded again with the bench of
-cbd8205 (`--record`, SIGNOFF PASS, 27 passed), since that bench's shorter
-power-up reset moves `bench_quarter_start_ns` from 162 ns to 84 ns and the
-tile's bench power from 12.54 mW to 12.70 mW. `signoff run
-signoff/sae_tile.toml --release` on run 15's tile then ends SIGNOFF PASS
-sae_tile with 28 checks passed, `record` among them. The top's release run
-on run 21 (`--release`, 6 jobs) was started beside run 22's build and ended
-by the kernel for memory after 11 of its checks had passed, so it has no
-verdict.
+Release 1.0 gives the figures of run 22 (`runs/`, build from a clean
+checkout): both levels built by `make signoff` from a clean checkout of
+c5c519f and signed off with the sign-off configurations and records of
+2fa5d35, whose later commits change no input of a flow stage.
+
+| Level | Release run | Verdict |
+|---|---|---|
+| `sae_tile` | `signoff run signoff/sae_tile.toml --release -D flow=build/flow22`, 10 jobs, 15 min | SIGNOFF PASS sae_tile, 28 passed, `lock` and `record` among them |
+| `sae` | `signoff run signoff/sae.toml --release -D flow=build/flow22`, 10 jobs, 44.5 min | SIGNOFF PASS sae, 30 passed, `lock`, `levels` and `record` among them |
+
+`build/flow22` holds run 22's databases. Release 1.0 does not meet three
+targets of the specification, each listed in `signoff/pending` with its
+figure and cause:
+
+- Flat clock insertion delay and skew at SS: 810.6 ps and 225.4 ps against
+  590 ps and 100 ps. The top's trunk reaches the tile pins at about 460 to
+  500 ps, and the tile's own tree adds a mean of about 280 ps.
+- Quarter-load power: 47.5% of full load (73.6 of 154.9 mW) against 40%.
+  71.6% of idle power is in the clock tree above the gates, and the feeder's
+  registers load all four lanes at quarter load.
+- The top's Liberty views are kinder than flat timing (11,060 of 11,168 port values at SS, by up to 133.8 ps): they
+  carry no OCV derate and no clock driver. The integration notes send chip
+  sign-off to the netlists and SPEF, timed flat, until they are rebuilt.
+
+Also not met: `make signoff` did not run through in one go or inside one
+working session (Build time, above). The tile's sign-off inside the
+recipe failed on a stale record in the clone (`record`) and, run again
+under load, on `rtl`, which passed alone and in the release run on the
+same files (`runs/`, build from a clean checkout).
 
 ## Repository
 
