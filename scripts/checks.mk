@@ -149,7 +149,7 @@ check-timing-negative:
 	    END {print n + 0 " of 8 copies of " victim " miss setup by more than 500 ps"; exit n != 8}'
 	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy, and a reset first stage behind an inverter was listed as unconstrained"
 
-# Port arcs of the top's Liberty views at SS and FF against flat timing of the top and its tiles.
+# Port arcs of the top's Liberty views, late and early, at SS and FF against flat timing of the top and its tiles.
 # VIEWS names the tile's views for the flow, so the hand-off views come in as HANDOFF_VIEWS.
 .PHONY: check-views check-views-negative
 HANDOFF_VIEWS ?= $(CHECKS_FLOW)/views
@@ -158,24 +158,29 @@ check-views:
 	@rm -rf $(CHECKS)/views
 	scripts/views_flat.sh $(HANDOFF_VIEWS) $(TIMING_TILE_DB) $(TIMING_TOP_DB) $(CHECKS)/views
 
-# Two copies of the fast view, one with the hold of host_valid 50 ps lower and one with the clock
-# to output of req0_valid 50 ps earlier, against the flat figures of check-views. Each must fail,
-# with its arc 50 ps kinder than in the view as built.
+# Three copies of a fast view against the flat figures of check-views: the late view with the
+# hold of host_valid 50 ps lower, the late view with the clock to output of req0_valid 50 ps
+# earlier, and the early view with that clock to output 50 ps later. Each must fail, with its
+# arc 50 ps kinder than as built.
 check-views-negative:
 	@rm -rf $(CHECKS)/views_negative
 	@mkdir -p $(CHECKS)/views_negative
 	test -s $(CHECKS)/views/flat_ff.txt -a -s $(CHECKS)/views/arcs_ff.txt || \
 	  { echo "VIEWS NEGATIVE FAIL: no flat figures in $(CHECKS)/views, run check-views first"; exit 1; }
-	set -e; cd $(CHECKS)/views_negative; \
-	for case in "host_valid hold_rising hold_rise_from_clk" "req0_valid rising_edge clock_to_output_max_rise_from_clk"; do \
-	  set -- $$case; \
-	  python3 $(CURDIR)/scripts/views_compare.py shift $(abspath $(HANDOFF_VIEWS))/sae/sae_ff.lib $$1.lib $$1 $$2 clk -50; \
-	  ! python3 $(CURDIR)/scripts/views_compare.py compare --corner ff $$1.lib ../views/flat_ff.txt $$1_arcs.txt > $$1.log; \
-	  grep -x "VIEWS TIMING FAIL" $$1.log; \
-	  before=$$(awk -v port=$$1 -v arc=$$3 '$$2 == port && $$3 == arc {print $$1}' ../views/arcs_ff.txt); \
-	  after=$$(awk -v port=$$1 -v arc=$$3 '$$2 == port && $$3 == arc && $$7 == "kinder" {print $$1}' $$1_arcs.txt); \
-	  echo "$$1 $$3: kinder by $${before:-none} ps as built, $${after:-not listed} ps with the change"; \
+	set -e; cd $(CHECKS)/views_negative; views=$(abspath $(HANDOFF_VIEWS))/sae; \
+	for case in "late host_valid hold_rising hold_rise_from_clk -50" \
+	  "late req0_valid rising_edge clock_to_output_max_rise_from_clk -50" \
+	  "early req0_valid rising_edge early_clock_to_output_min_rise_from_clk 50"; do \
+	  set -- $$case; late=$$views/sae_ff.lib; early=$$views/sae_ff_early.lib; \
+	  if [ $$1 = late ]; then late=$$1_$$2.lib; source=$$views/sae_ff.lib; else early=$$1_$$2.lib; source=$$views/sae_ff_early.lib; fi; \
+	  python3 $(CURDIR)/scripts/views_compare.py shift $$source $$1_$$2.lib $$2 $$3 clk $$5; \
+	  ! python3 $(CURDIR)/scripts/views_compare.py compare --corner ff $$late ../views/flat_ff.txt $$1_$$2_arcs.txt \
+	    --early ff $$early > $$1_$$2.log; \
+	  grep -x "VIEWS TIMING FAIL" $$1_$$2.log; \
+	  before=$$(awk -v port=$$2 -v arc=$$4 '$$2 == port && $$3 == arc {print $$1}' ../views/arcs_ff.txt); \
+	  after=$$(awk -v port=$$2 -v arc=$$4 '$$2 == port && $$3 == arc && $$7 == "kinder" {print $$1}' $$1_$$2_arcs.txt); \
+	  echo "$$1 $$2 $$4: kinder by $${before:-none} ps as built, $${after:-not listed} ps with the change"; \
 	  awk -v before="$$before" -v after="$$after" 'BEGIN {exit !(before != "" && after != "" && \
 	    after - before > 49.99 && after - before < 50.01)}'; \
 	done
-	@echo "VIEWS NEGATIVE PASS: a lower hold and an earlier clock to output were both refused"
+	@echo "VIEWS NEGATIVE PASS: a lower hold, an earlier late clock to output and a later early one were all refused"

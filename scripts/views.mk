@@ -20,14 +20,15 @@ kit_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(call corner_tag,$(1)
 SRAM_LIB := $(KIT_LIB)/fakeram7_64x256.lib
 
 VIEW_FILES = $(foreach level,sae_tile sae,$(addprefix $(VIEWS_OUT)/$(level)/$(level),.gds .lef .v _pg.v \
-	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc)))
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/sae/sae_$(corner)_early.lib)
 
 # $(1) level, $(2) view, $(3) corners, $(4) SDC, $(5) log name, $(6) more settings
 define views_openroad
-	env $(6) VIEW=$(2) LEVEL=$(1) IN=$(VIEWS_FROM)/$(1)/final.odb VIEWS_DIR=$(VIEWS_OUT)/$(1) OUT=$(VIEWS_OUT)/$(1) \
+	env VIEW=$(2) LEVEL=$(1) IN=$(VIEWS_FROM)/$(1)/final.odb VIEWS_DIR=$(VIEWS_OUT)/$(1) OUT=$(VIEWS_OUT)/$(1) \
 	  SPEF=$(VIEWS_OUT)/$(1)/$(1)_%c.spef SDC=$(4) CORNERS="$(3)" SETTINGS=flow/settings_$(1).tcl FLOW_DIR=flow \
 	  BUILD=$(BUILD) TILE_VIEWS_DIR=$(VIEWS_OUT)/sae_tile LIB_DIR=$(LIB_DIR) THREADS=$(VIEWS_THREADS) \
-	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(6) \
 	  /usr/bin/time -v -o $(VIEWS_OUT)/logs/$(1)/$(5).time openroad -no_init -exit flow/views.tcl \
 	  > $(VIEWS_OUT)/logs/$(1)/$(5).log 2>&1 || { tail -20 $(VIEWS_OUT)/logs/$(1)/$(5).log; exit 1; }
 endef
@@ -64,12 +65,45 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call level_lib,$(1),$(corner))))
 $(foreach mode,$(VIEW_MODES),$(eval $(call level_sdc,$(1),$(mode))))
 endef
 
-# Liberty of one corner, from the functional SDC with every mode's paths free
+# Liberty of one corner, from the functional SDC with every mode's paths free. The top's
+# model goes to logs/sae/model first (see top_lib).
+model_lib = $(if $(filter sae,$(1)),$(VIEWS_OUT)/logs/sae/model/sae_$(2).lib,$(VIEWS_OUT)/$(1)/$(1)_$(2).lib)
+
 define level_lib
-$(VIEWS_OUT)/logs/$(1)/lib_$(2).sig: flow/open.tcl flow/rvt.tcl flow/views.tcl flow/settings_$(1).tcl constraints/$(1)_func.sdc \
+$(VIEWS_OUT)/logs/$(1)/model_$(2).sig: flow/open.tcl flow/rvt.tcl flow/views.tcl flow/settings_$(1).tcl constraints/$(1)_func.sdc \
 	$(VIEWS_FROM)/$(1)/final.odb $(VIEWS_OUT)/$(1)/$(1)_$(2).spef $(call kit_libs,$(2)) $(SRAM_LIB) $(call tile_lib,$(1),$(2))
-$(VIEWS_OUT)/$(1)/$(1)_$(2).lib: $(VIEWS_OUT)/logs/$(1)/lib_$(2).sig
-	$$(call views_openroad,$(1),lib,$(2),constraints/$(1)_func.sdc,lib_$(2),VIEWS=1)
+$(call model_lib,$(1),$(2)): $(VIEWS_OUT)/logs/$(1)/model_$(2).sig
+	@mkdir -p $$(@D)
+	$$(call views_openroad,$(1),lib,$(2),constraints/$(1)_func.sdc,lib_$(2),VIEWS=1 VIEWS_DIR=$$(@D))
+endef
+
+# The top's views are its model with every port arc moved to flat timing of the delivered
+# netlists and SPEF, OCV derates and clock driver included, because write_timing_model leaves
+# both out and gives one clock to output table for early and late. The early file carries
+# the earliest clock to output for hold analysis. A flat session takes about 9 GB.
+FLAT_DIR := $(VIEWS_OUT)/logs/sae/flat
+
+define top_lib
+$(VIEWS_OUT)/logs/sae/flat_$(1).sig: scripts/views_flat.tcl scripts/timing_flat.tcl constraints/sae_func.sdc \
+	$(VIEWS_OUT)/sae/sae.v $(VIEWS_OUT)/sae_tile/sae_tile.v $(VIEWS_OUT)/sae/sae_$(1).spef \
+	$(VIEWS_OUT)/sae_tile/sae_tile_$(1).spef $(call kit_libs,$(1)) $(SRAM_LIB)
+$(FLAT_DIR)/flat_$(1).txt: $(VIEWS_OUT)/logs/sae/flat_$(1).sig
+	@mkdir -p $(FLAT_DIR)
+	ln -sf $(abspath $(VIEWS_OUT))/sae/sae.v $(abspath $(VIEWS_OUT))/sae_tile/sae_tile.v \
+	  $(abspath $(VIEWS_OUT))/sae/sae_$(1).spef $(abspath $(VIEWS_OUT))/sae_tile/sae_tile_$(1).spef $(FLAT_DIR)/
+	env VIEWS=$(FLAT_DIR) FIGURES=$$@.part CORNER=$(1) LEVEL=sae SDC=constraints/sae_func.sdc LIB_DIR=$(LIB_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) /usr/bin/time -v -o $(VIEWS_OUT)/logs/sae/flat_$(1).time \
+	  sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_flat.tcl \
+	  > $(VIEWS_OUT)/logs/sae/flat_$(1).log 2>&1 || { tail -20 $(VIEWS_OUT)/logs/sae/flat_$(1).log; exit 1; }
+	grep -q "^figures written" $(VIEWS_OUT)/logs/sae/flat_$(1).log
+	mv $$@.part $$@
+
+$(VIEWS_OUT)/logs/sae/lib_$(1).sig: scripts/views_from_flat.py scripts/views_compare.py \
+	$(VIEWS_OUT)/logs/sae/model/sae_$(1).lib $(FLAT_DIR)/flat_$(1).txt
+$(VIEWS_OUT)/sae/sae_$(1).lib $(VIEWS_OUT)/sae/sae_$(1)_early.lib &: $(VIEWS_OUT)/logs/sae/lib_$(1).sig
+	python3 scripts/views_from_flat.py $(VIEWS_OUT)/logs/sae/model/sae_$(1).lib $(FLAT_DIR)/flat_$(1).txt \
+	  $(VIEWS_OUT)/sae/sae_$(1).lib $(VIEWS_OUT)/sae/sae_$(1)_early.lib --library sae_$(1) \
+	  | tee $(VIEWS_OUT)/logs/sae/lib_$(1).log
 endef
 
 define level_sdc
@@ -82,6 +116,7 @@ endef
 
 $(foreach level,sae_tile sae,$(eval $(call final_outputs,$(level))))
 $(foreach level,sae_tile sae,$(eval $(call level_views,$(level))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_lib,$(corner))))
 
 # Every view must exist and look like its format
 .PHONY: views

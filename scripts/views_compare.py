@@ -268,37 +268,27 @@ def read_flat(path):
     return figures, ports, loads, unreached, problems
 
 
-def compare(view_path, flat_path, corner, listing):
-    try:
-        pins, problems = read_view(view_path)
-    except (OSError, LibertyError) as error:
-        print(f"{corner}: {view_path} not read: {error}")
-        return False
-    try:
-        figures, ports, loads, unreached, flat_problems = read_flat(flat_path)
-    except OSError as error:
-        print(f"{corner}: {flat_path} not read: {error}")
-        return False
-    problems += flat_problems
-
+def compare_view(pins, figures, ports, loads, unreached, skip, label):
+    """Rows of one view against the flat figures, with the problems and the figures used."""
     rows = []
     notes = []
+    problems = []
     used = set()
     arc_count = 0
     for pin, (direction, arcs) in sorted(pins.items()):
         if pin not in ports:
             if arcs:
-                problems.append(f"view pin {pin} with arcs is no port of the flat netlist")
+                problems.append(f"{label}view pin {pin} with arcs is no port of the flat netlist")
             else:
-                notes.append(f"view pin {pin} has no arc and is no signal port of the netlist")
+                notes.append(f"{label}view pin {pin} has no arc and is no signal port of the netlist")
             continue
         if ports[pin] != direction:
-            problems.append(f"{pin} is {direction} in the view and {ports[pin]} flat")
+            problems.append(f"{label}{pin} is {direction} in the view and {ports[pin]} flat")
         for arc in arcs:
             arc_count += 1
             kind = arc["type"]
             if arc["when"]:
-                problems.append(f"{pin}: {kind} arc with a condition ({arc['when']}), which flat does not time")
+                problems.append(f"{label}{pin}: {kind} arc with a condition ({arc['when']}), which flat does not time")
                 continue
             if kind in CHECK_TYPES:
                 check = CHECK_TYPES[kind]
@@ -311,14 +301,16 @@ def compare(view_path, flat_path, corner, listing):
                 relation = ">=" if side == "max" else "<="
                 pairs = [(f"latency_{side}", "rise", "cell_rise", relation), (f"latency_{side}", "fall", "cell_fall", relation)]
             else:
-                problems.append(f"{pin}: {kind} arc from {arc['related']}, which flat does not time")
+                problems.append(f"{label}{pin}: {kind} arc from {arc['related']}, which flat does not time")
                 continue
             # A clock tree path has no related pin, and its figures are those of the port's own clock
             related = arc["related"] if kind not in TREE_TYPES else None
             for figure_kind, edge, table_name, relation in pairs:
+                if figure_kind == skip:
+                    continue
                 table = arc["tables"].get(table_name)
                 if table is None:
-                    problems.append(f"{pin}: {kind} arc from {related} has no {table_name}")
+                    problems.append(f"{label}{pin}: {kind} arc from {related} has no {table_name}")
                     continue
                 if related is None:
                     keys = [key for key in figures if key[0] == figure_kind and key[1] == pin and key[3] == edge]
@@ -326,7 +318,7 @@ def compare(view_path, flat_path, corner, listing):
                     keys = [(figure_kind, pin, related, edge)]
                 keys = [key for key in keys if key in figures]
                 if not keys:
-                    problems.append(f"{pin}: {kind} {edge} from {related or pin} has no flat figure"
+                    problems.append(f"{label}{pin}: {kind} {edge} from {related or pin} has no flat figure"
                                     f"{' (no flat path at all)' if pin in unreached else ''}")
                     continue
                 for key in keys:
@@ -335,25 +327,60 @@ def compare(view_path, flat_path, corner, listing):
                     try:
                         view = table.at(loads.get(pin) if kind == "rising_edge" else None)
                     except LibertyError as error:
-                        problems.append(f"{pin}: {error}")
+                        problems.append(f"{label}{pin}: {error}")
                         continue
                     kinder = flat - view if relation == ">=" else view - flat
-                    label = {"setup": "setup", "hold": "hold", "output_max": "clock to output max",
-                             "output_min": "clock to output min", "latency_max": "clock tree max",
-                             "latency_min": "clock tree min"}[figure_kind]
-                    rows.append((kinder, pin, f"{label} {edge} from {key[2]}", view, flat, where))
+                    name = {"setup": "setup", "hold": "hold", "output_max": "clock to output max",
+                            "output_min": "clock to output min", "latency_max": "clock tree max",
+                            "latency_min": "clock tree min"}[figure_kind]
+                    rows.append((kinder, pin, f"{label}{name} {edge} from {key[2]}", view, flat, where))
 
     for key in sorted(set(figures) - used):
-        problems.append(f"{key[1]}: flat {key[0]} {key[3]} from {key[2]} has no arc in the view")
+        if key[0] != skip:
+            problems.append(f"{label}{key[1]}: flat {key[0]} {key[3]} from {key[2]} has no arc in the view")
     for port in sorted(ports):
         if port not in pins:
-            problems.append(f"port {port} is missing from the view")
+            problems.append(f"{label}port {port} is missing from the view")
+        elif not pins[port][1] and port in unreached:
+            notes.append(f"{label}port {port} has no arc and no flat path")
         elif not pins[port][1]:
-            problems.append(f"port {port} has no arc{' (no flat path either)' if port in unreached else ''}")
+            problems.append(f"{label}port {port} has no arc")
+    return rows, notes, problems, arc_count, len(pins)
+
+
+def compare(view_path, flat_path, corner, listing, early_path=None):
+    """With an early view, the view is read for late analysis and the early one for early analysis,
+    so each leaves out the other's clock to output figure."""
+    views = [(view_path, "output_min" if early_path else None, "")]
+    if early_path:
+        views.append((early_path, "output_max", "early "))
+    try:
+        figures, ports, loads, unreached, problems = read_flat(flat_path)
+    except OSError as error:
+        print(f"{corner}: {flat_path} not read: {error}")
+        return False
+    rows = []
+    notes = []
+    arc_count = 0
+    pin_count = 0
+    for path, skip, label in views:
+        try:
+            pins, view_problems = read_view(path)
+        except (OSError, LibertyError) as error:
+            print(f"{corner}: {path} not read: {error}")
+            return False
+        problems += [f"{label}{problem}" for problem in view_problems]
+        view_rows, view_notes, view_problems, arcs, count = compare_view(
+            pins, figures, ports, loads, unreached, skip, label)
+        rows += view_rows
+        notes += view_notes
+        problems += view_problems
+        arc_count += arcs
+        pin_count += count
 
     kinder_rows = [row for row in rows if row[0] > TOLERANCE_PS]
     with open(listing, "w") as handle:
-        handle.write(f"# {corner}: view {view_path}, flat {flat_path}; kinder is how much better the view reads, in ps\n")
+        handle.write(f"# {corner}: view {view_path}{', early view ' + early_path if early_path else ''}, flat {flat_path}; kinder is how much better the view reads, in ps\n")
         handle.write("kinder_ps port arc view_ps flat_ps flat_endpoint status\n")
         for kinder, pin, arc, view, flat, where in sorted(rows, key=lambda row: -row[0]):
             status = "kinder" if kinder > TOLERANCE_PS else "ok"
@@ -361,7 +388,7 @@ def compare(view_path, flat_path, corner, listing):
         for problem in problems:
             handle.write(f"problem {problem}\n")
 
-    print(f"{corner}: {len(pins)} pins, {arc_count} arcs, {len(rows)} values compared with flat, "
+    print(f"{corner}: {pin_count} pins, {arc_count} arcs, {len(rows)} values compared with flat, "
           f"{len(kinder_rows)} kinder than flat by more than {TOLERANCE_PS:.1f} ps, {len(problems)} other failures")
     if rows:
         worst = max(rows)
@@ -430,6 +457,8 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     run = sub.add_parser("compare")
     run.add_argument("--corner", nargs=4, action="append", required=True, metavar=("NAME", "VIEW", "FLAT", "LISTING"))
+    run.add_argument("--early", nargs=2, action="append", default=[], metavar=("NAME", "VIEW"),
+                     help="the corner's view for early analysis")
     shift = sub.add_parser("shift")
     shift.add_argument("source")
     shift.add_argument("target")
@@ -441,9 +470,13 @@ def main():
     if options.command == "shift":
         shift_arc(options.source, options.target, options.pin, options.arc_type, options.related, options.change)
         return 0
+    early = dict(options.early)
+    unknown = set(early) - {name for name, *_ in options.corner}
+    if unknown:
+        parser.error(f"early view of no compared corner: {' '.join(sorted(unknown))}")
     passed = True
     for name, view, flat, listing in options.corner:
-        passed = compare(view, flat, name, listing) and passed
+        passed = compare(view, flat, name, listing, early.get(name)) and passed
     print("VIEWS TIMING PASS" if passed else "VIEWS TIMING FAIL")
     return 0 if passed else 1
 

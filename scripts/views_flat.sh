@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Port arcs of the top's Liberty views against flat timing of the top and its eight tiles
-# Usage: [VIEWS_CORNERS="ss ff"] scripts/views_flat.sh VIEWS TILE_DATABASE TOP_DATABASE OUTPUT
+# Port arcs of the top's Liberty views, late and early, against flat timing of the top and its eight tiles
+# Usage: [VIEWS_CORNERS="ss ff"] [VIEWS_FLAT_THREADS=4] scripts/views_flat.sh VIEWS TILE_DATABASE TOP_DATABASE OUTPUT
 set -uo pipefail
 
 views_dir=$1
@@ -10,6 +10,7 @@ out=$4
 export LIB_DIR=${LIB_DIR:-build/flow/lib}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 corners=${VIEWS_CORNERS:-ss ff}
+threads=${VIEWS_FLAT_THREADS:-4}
 netlists=$out/netlists
 mkdir -p "$netlists"
 
@@ -19,7 +20,9 @@ fail() {
 }
 
 for corner in $corners; do
-  [ -s "$views_dir/sae/sae_$corner.lib" ] || fail "no view $views_dir/sae/sae_$corner.lib"
+  for view in sae_$corner sae_${corner}_early; do
+    [ -s "$views_dir/sae/$view.lib" ] || fail "no view $views_dir/sae/$view.lib"
+  done
 done
 for database in "$tile_db" "$top_db"; do
   [ -f "$database" ] || fail "no database '$database'"
@@ -54,7 +57,7 @@ for corner in $corners; do
   (
     echo 1000 > /proc/self/oom_score_adj
     exec env VIEWS="$netlists" FIGURES="$out/flat_$corner.txt" CORNER=$corner LEVEL=sae SDC=constraints/sae_func.sdc \
-      /usr/bin/time -v -o "$out/flat_$corner.time" sta -no_init -no_splash -threads 2 -exit scripts/views_flat.tcl \
+      /usr/bin/time -v -o "$out/flat_$corner.time" sta -no_init -no_splash -threads "$threads" -exit scripts/views_flat.tcl \
       > "$out/flat_$corner.log" 2>&1
   )
   code=$?
@@ -65,7 +68,8 @@ for corner in $corners; do
     tail -5 "$out/flat_$corner.log"
     fail "flat session at $corner ended with code $code"
   fi
-  pairs+=(--corner "$corner" "$views_dir/sae/sae_$corner.lib" "$out/flat_$corner.txt" "$out/arcs_$corner.txt")
+  pairs+=(--corner "$corner" "$views_dir/sae/sae_$corner.lib" "$out/flat_$corner.txt" "$out/arcs_$corner.txt"
+    --early "$corner" "$views_dir/sae/sae_${corner}_early.lib")
 done
 
 python3 scripts/views_compare.py compare "${pairs[@]}" | tee "$out/summary.txt"
