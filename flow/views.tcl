@@ -76,3 +76,26 @@ if {$view eq "sdc"} {
 # model would add to every arc.
 set corner [lindex $corners 0]
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# Slew at each clock port from the clock driver that the model leaves out. The flat sessions
+# that move the model's arcs drive the clock ports with these slews and no driver, so that
+# the chip's own clock buffer is not counted twice.
+set channel [open $::env(SDC)]
+set text [read $channel]
+close $channel
+if {![regexp {if \{!\[info exists ::sae_views\]\} \{\n(.*?)\n\}} $text -> drivers]} {
+  error "no clock driver block in $::env(SDC)"
+}
+eval $drivers
+report_worst_slack -max > /dev/null
+set channel [open $views/clock_slews_$corner.txt w]
+foreach clock [all_clocks] {
+  foreach port [$clock sources] {
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        puts $channel "[get_full_name $port] $edge $side [get_property $port slew_${side}_$edge]"
+      }
+    }
+  }
+}
+close $channel

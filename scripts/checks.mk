@@ -149,7 +149,7 @@ check-timing-negative:
 	    END {print n + 0 " of 8 copies of " victim " miss setup by more than 500 ps"; exit n != 8}'
 	@echo "TIMING NEGATIVE PASS: a slow path inside the tile failed in every copy, and a reset first stage behind an inverter was listed as unconstrained"
 
-# Port arcs of the top's Liberty views, late and early, at SS and FF against flat timing of the top and its tiles.
+# Port arcs of both levels' Liberty views, late and early, at SS and FF against their flat timing.
 # VIEWS names the tile's views for the flow, so the hand-off views come in as HANDOFF_VIEWS.
 .PHONY: check-views check-views-negative
 HANDOFF_VIEWS ?= $(CHECKS_FLOW)/views

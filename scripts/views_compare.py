@@ -192,6 +192,11 @@ def read_view(path):
         name = group.args[0]
         direction = group.attributes.get("direction", bus_direction)
         arcs = []
+        # The timer adds the pin's own capacitance to the load before it reads a table
+        try:
+            pin_cap = float(group.attributes.get("capacitance", "0"))
+        except ValueError:
+            raise LibertyError(f"line {group.line}: capacitance of pin {name} is not a number")
         for child in group.children:
             if child.kind != "timing":
                 if child.carries_arcs():
@@ -208,7 +213,7 @@ def read_view(path):
                 except LibertyError as error:
                     problems.append(f"{error} ({name}, {kind})")
             arcs.append({"type": kind, "related": child.attributes.get("related_pin"), "tables": tables,
-                         "line": child.line, "when": child.attributes.get("when")})
+                         "line": child.line, "when": child.attributes.get("when"), "pin_cap": pin_cap})
         if name in pins:
             problems.append(f"line {group.line}: pin {name} given twice")
         pins[name] = (direction, arcs)
@@ -253,6 +258,8 @@ def read_flat(path):
                 elif kind in ("output_max", "output_min") and len(fields) == 6:
                     figures[(kind, fields[1], fields[2], fields[3])] = (float(fields[4]), "")
                     loads[fields[1]] = float(fields[5])
+                elif kind in ("slew_max", "slew_min") and len(fields) == 4:
+                    figures[(kind, fields[1], "", fields[2])] = (float(fields[3]), "")
                 elif kind in ("latency_max", "latency_min") and len(fields) == 6:
                     figures[(kind, fields[1], fields[2], fields[3])] = (float(fields[4]), fields[5])
                 elif kind == "through" and len(fields) == 3:
@@ -295,7 +302,9 @@ def compare_view(pins, figures, ports, loads, unreached, skip, label):
                 pairs = [(check, "rise", "rise_constraint", ">="), (check, "fall", "fall_constraint", ">=")]
             elif kind == "rising_edge":
                 pairs = [("output_max", "rise", "cell_rise", ">="), ("output_max", "fall", "cell_fall", ">="),
-                         ("output_min", "rise", "cell_rise", "<="), ("output_min", "fall", "cell_fall", "<=")]
+                         ("output_min", "rise", "cell_rise", "<="), ("output_min", "fall", "cell_fall", "<="),
+                         ("slew_max", "rise", "rise_transition", "=="), ("slew_max", "fall", "fall_transition", "=="),
+                         ("slew_min", "rise", "rise_transition", "=="), ("slew_min", "fall", "fall_transition", "==")]
             elif kind in TREE_TYPES:
                 side = TREE_TYPES[kind]
                 relation = ">=" if side == "max" else "<="
@@ -306,7 +315,7 @@ def compare_view(pins, figures, ports, loads, unreached, skip, label):
             # A clock tree path has no related pin, and its figures are those of the port's own clock
             related = arc["related"] if kind not in TREE_TYPES else None
             for figure_kind, edge, table_name, relation in pairs:
-                if figure_kind == skip:
+                if figure_kind in skip:
                     continue
                 table = arc["tables"].get(table_name)
                 if table is None:
@@ -314,6 +323,8 @@ def compare_view(pins, figures, ports, loads, unreached, skip, label):
                     continue
                 if related is None:
                     keys = [key for key in figures if key[0] == figure_kind and key[1] == pin and key[3] == edge]
+                elif figure_kind.startswith("slew"):
+                    keys = [(figure_kind, pin, "", edge)]
                 else:
                     keys = [(figure_kind, pin, related, edge)]
                 keys = [key for key in keys if key in figures]
@@ -325,18 +336,21 @@ def compare_view(pins, figures, ports, loads, unreached, skip, label):
                     used.add(key)
                     flat, where = figures[key]
                     try:
-                        view = table.at(loads.get(pin) if kind == "rising_edge" else None)
+                        view = table.at(loads[pin] + arc["pin_cap"] if kind == "rising_edge" and pin in loads else None)
                     except LibertyError as error:
                         problems.append(f"{label}{pin}: {error}")
                         continue
-                    kinder = flat - view if relation == ">=" else view - flat
+                    # A transition counts against the view either way
+                    kinder = {">=": flat - view, "<=": view - flat, "==": abs(view - flat)}[relation]
                     name = {"setup": "setup", "hold": "hold", "output_max": "clock to output max",
                             "output_min": "clock to output min", "latency_max": "clock tree max",
-                            "latency_min": "clock tree min"}[figure_kind]
-                    rows.append((kinder, pin, f"{label}{name} {edge} from {key[2]}", view, flat, where))
+                            "latency_min": "clock tree min", "slew_max": "transition max",
+                            "slew_min": "transition min"}[figure_kind]
+                    source = f" from {key[2]}" if key[2] else ""
+                    rows.append((kinder, pin, f"{label}{name} {edge}{source}", view, flat, where))
 
     for key in sorted(set(figures) - used):
-        if key[0] != skip:
+        if key[0] not in skip:
             problems.append(f"{label}{key[1]}: flat {key[0]} {key[3]} from {key[2]} has no arc in the view")
     for port in sorted(ports):
         if port not in pins:
@@ -351,9 +365,9 @@ def compare_view(pins, figures, ports, loads, unreached, skip, label):
 def compare(view_path, flat_path, corner, listing, early_path=None):
     """With an early view, the view is read for late analysis and the early one for early analysis,
     so each leaves out the other's clock to output figure."""
-    views = [(view_path, "output_min" if early_path else None, "")]
+    views = [(view_path, {"output_min", "slew_min"} if early_path else set(), "")]
     if early_path:
-        views.append((early_path, "output_max", "early "))
+        views.append((early_path, {"output_max", "slew_max"}, "early "))
     try:
         figures, ports, loads, unreached, problems = read_flat(flat_path)
     except OSError as error:

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Port arcs of the top's Liberty views, late and early, against flat timing of the top and its eight tiles
+# Port arcs of both levels' Liberty views, late and early, against their flat timing
 # Usage: [VIEWS_CORNERS="ss ff"] [VIEWS_FLAT_THREADS=4] scripts/views_flat.sh VIEWS TILE_DATABASE TOP_DATABASE OUTPUT
 set -uo pipefail
 
@@ -20,8 +20,12 @@ fail() {
 }
 
 for corner in $corners; do
-  for view in sae_$corner sae_${corner}_early; do
-    [ -s "$views_dir/sae/$view.lib" ] || fail "no view $views_dir/sae/$view.lib"
+  for view in sae/sae_$corner sae/sae_${corner}_early sae_tile/sae_tile_$corner sae_tile/sae_tile_${corner}_early; do
+    [ -s "$views_dir/$view.lib" ] || fail "no view $views_dir/$view.lib"
+  done
+  for level in sae sae_tile; do
+    [ -s "$views_dir/logs/$level/model/clock_slews_$corner.txt" ] || \
+      fail "no clock slews $views_dir/logs/$level/model/clock_slews_$corner.txt"
   done
 done
 for database in "$tile_db" "$top_db"; do
@@ -45,31 +49,37 @@ for level in sae_tile sae; do
   echo "$level: $database"
 done
 
-# Flat figures, one corner per session. A session takes about 8.3 GB, and a detailed route may
+# Flat figures, one corner per session, with the clock ports driven by the slews that the
+# views were made with. A session takes about 8.3 GB, and a detailed route may
 # be running beside it, so it starts only with 6 GB to spare and is the first that the kernel
 # ends when memory runs out.
 needed_kb=$(( 29 * 1024 * 1024 / 2 ))
 pairs=()
 for corner in $corners; do
-  available_kb=$(awk '$1 == "MemAvailable:" {print $2}' /proc/meminfo)
-  [ "$available_kb" -ge "$needed_kb" ] || fail "$((available_kb / 1048576)) GB available, the $corner session needs 14.5"
-  start=$SECONDS
-  (
-    echo 1000 > /proc/self/oom_score_adj
-    exec env VIEWS="$netlists" FIGURES="$out/flat_$corner.txt" CORNER=$corner LEVEL=sae SDC=constraints/sae_func.sdc \
-      /usr/bin/time -v -o "$out/flat_$corner.time" sta -no_init -no_splash -threads "$threads" -exit scripts/views_flat.tcl \
-      > "$out/flat_$corner.log" 2>&1
-  )
-  code=$?
-  memory=$(awk '/Maximum resident/ {printf "%.1f", $NF / 1048576}' "$out/flat_$corner.time")
-  echo "flat $corner: $((SECONDS - start)) s, ${memory:-?} GB"
-  grep -E "^(leaf|nets|drivers|inputs|outputs|clock sinks|VIEWS FLAT)" "$out/flat_$corner.log" | sed 's/^/  /'
-  if [ $code -ne 0 ] || ! grep -q "^figures written" "$out/flat_$corner.log"; then
-    tail -5 "$out/flat_$corner.log"
-    fail "flat session at $corner ended with code $code"
-  fi
-  pairs+=(--corner "$corner" "$views_dir/sae/sae_$corner.lib" "$out/flat_$corner.txt" "$out/arcs_$corner.txt"
-    --early "$corner" "$views_dir/sae/sae_${corner}_early.lib")
+  for level in sae sae_tile; do
+    name=$corner
+    [ $level = sae_tile ] && name=tile_$corner
+    available_kb=$(awk '$1 == "MemAvailable:" {print $2}' /proc/meminfo)
+    [ "$available_kb" -ge "$needed_kb" ] || fail "$((available_kb / 1048576)) GB available, the $name session needs 14.5"
+    start=$SECONDS
+    (
+      echo 1000 > /proc/self/oom_score_adj
+      exec env VIEWS="$netlists" FIGURES="$out/flat_$name.txt" CORNER=$corner LEVEL=$level SDC=constraints/${level}_func.sdc \
+        CLOCK_SLEWS="$views_dir/logs/$level/model/clock_slews_$corner.txt" \
+        /usr/bin/time -v -o "$out/flat_$name.time" sta -no_init -no_splash -threads "$threads" -exit scripts/views_flat.tcl \
+        > "$out/flat_$name.log" 2>&1
+    )
+    code=$?
+    memory=$(awk '/Maximum resident/ {printf "%.1f", $NF / 1048576}' "$out/flat_$name.time")
+    echo "flat $name: $((SECONDS - start)) s, ${memory:-?} GB"
+    grep -E "^(leaf|nets|drivers|inputs|outputs|clock sinks|VIEWS FLAT)" "$out/flat_$name.log" | sed 's/^/  /'
+    if [ $code -ne 0 ] || ! grep -q "^figures written" "$out/flat_$name.log"; then
+      tail -5 "$out/flat_$name.log"
+      fail "flat session $name ended with code $code"
+    fi
+    pairs+=(--corner "$name" "$views_dir/$level/${level}_$corner.lib" "$out/flat_$name.txt" "$out/arcs_$name.txt"
+      --early "$name" "$views_dir/$level/${level}_${corner}_early.lib")
+  done
 done
 
 python3 scripts/views_compare.py compare "${pairs[@]}" | tee "$out/summary.txt"

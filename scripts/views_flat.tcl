@@ -1,6 +1,6 @@
 # Flat port timing of one level at one corner, in the terms of its Liberty view
 # Usage: VIEWS=... FIGURES=... CORNER=ss|ff LEVEL=sae|sae_tile SDC=... LIB_DIR=... FLOW_HOME=...
-#        [CLOCK_DRIVER=0] [DERATE=0] sta -no_init -exit scripts/views_flat.tcl
+#        [CLOCK_SLEWS=FILE | CLOCK_DRIVER=0] [DERATE=0] sta -no_init -exit scripts/views_flat.tcl
 set corner $::env(CORNER)
 set level $::env(LEVEL)
 set views $::env(VIEWS)
@@ -78,8 +78,13 @@ if {$unlinked} {
 # paths of both modes are timed. The clocks are still ideal while the SDC is read, so every
 # port budget counts from the clock edge and no input delay has a reference pin. The clock
 # ports keep their driving cell, which the views session leaves out. CLOCK_DRIVER=0 leaves
-# it out here too.
+# it out here too. CLOCK_SLEWS leaves it out and gives the clock ports its slews instead
+# (port, edge, side, ps), as the views session measured them: the chip's clock buffer adds
+# its own delay at the pin, and the driver's delay lies on the port's wire in OpenSTA.
 if {[info exists ::env(CLOCK_DRIVER)] && $::env(CLOCK_DRIVER) eq "0"} {
+  set ::sae_views 1
+}
+if {[info exists ::env(CLOCK_SLEWS)]} {
   set ::sae_views 1
 }
 if {![file exists $::env(SDC)]} {
@@ -96,6 +101,29 @@ foreach clock [all_clocks] {
       lappend clock_ports [get_full_name $pin]
     }
   }
+}
+if {[info exists ::env(CLOCK_SLEWS)]} {
+  if {[catch {open $::env(CLOCK_SLEWS)} channel]} {
+    refuse "no clock slews: $channel"
+  }
+  set slews {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || [lindex $line 0] ni $clock_ports || [lindex $line 1] ni {rise fall}
+        || [lindex $line 2] ni {min max} || ![string is double -strict [lindex $line 3]]} {
+      refuse "$::env(CLOCK_SLEWS): not read: $line"
+    }
+    lassign $line port edge side slew
+    set_input_transition -$edge -$side $slew [get_ports $port]
+    dict set slews $port,$edge,$side $slew
+  }
+  close $channel
+  if {[dict size $slews] != 4 * [llength $clock_ports]} {
+    refuse "$::env(CLOCK_SLEWS) gives [dict size $slews] slews for [llength $clock_ports] clock ports"
+  }
+  puts "clock ports driven by their slews alone: [join [lmap {key value} $slews {format %s=%.1f $key $value}]]"
 }
 sta::set_analysis_type_cmd on_chip_variation
 # DERATE=0 times without the SDC's derates, which write_timing_model leaves out of the views
@@ -345,6 +373,11 @@ foreach port $outputs {
   dict for {key time} $found {
     lassign [split $key ,] clock rf side
     figure output_$side $name $clock $rf [ps $time] [format %.3f $load]
+  }
+  foreach side {min max} {
+    foreach rf {rise fall} {
+      figure slew_$side $name $rf [format %.3f [get_property $port slew_${side}_$rf]]
+    }
   }
 }
 puts "outputs [llength $outputs], [expr {[clock seconds] - $start}] s"

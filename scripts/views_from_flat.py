@@ -10,7 +10,9 @@ from views_compare import TOLERANCE_PS, LibertyError, read_flat, read_view
 # Table groups moved, by arc type: the figure each table takes in the late and early files
 CONSTRAINTS = {"setup_rising": "setup", "hold_rising": "hold"}
 TREE_PATHS = {"min_clock_tree_path": "latency_min", "max_clock_tree_path": "latency_max"}
-EDGES = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall"}
+EDGES = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall",
+         "rise_transition": "rise", "fall_transition": "fall"}
+TRANSITIONS = {"rise_transition", "fall_transition"}
 
 
 def target(figures, pin, arc, table_name, side):
@@ -19,6 +21,9 @@ def target(figures, pin, arc, table_name, side):
     edge = EDGES[table_name]
     if kind in CONSTRAINTS:
         key = (CONSTRAINTS[kind], pin, arc["related"], edge)
+        return figures[key][0] if key in figures else None
+    if kind == "rising_edge" and table_name in TRANSITIONS:
+        key = ("slew_max" if side == "late" else "slew_min", pin, "", edge)
         return figures[key][0] if key in figures else None
     if kind == "rising_edge":
         key = ("output_max" if side == "late" else "output_min", pin, arc["related"], edge)
@@ -31,6 +36,15 @@ def target(figures, pin, arc, table_name, side):
             return None
         return max(values) if wanted == "latency_max" else min(values)
     raise LibertyError(f"{pin}: {kind} arc, which flat timing does not give")
+
+
+def load_at(arc, pin, loads):
+    """The load that the timer reads a clock to output table at: the SDC's and the pin's own."""
+    if arc["type"] != "rising_edge":
+        return None
+    if pin not in loads:
+        raise LibertyError(f"{pin}: no SDC load in the flat figures")
+    return loads[pin] + arc["pin_cap"]
 
 
 def shifts(pins, figures, loads, side):
@@ -48,8 +62,7 @@ def shifts(pins, figures, loads, side):
                 if flat is None:
                     missing.append(f"{pin} {arc['type']} {table_name}")
                     continue
-                load = loads.get(pin) if arc["type"] == "rising_edge" else None
-                result[(pin, number, table_name)] = flat - table.at(load)
+                result[(pin, number, table_name)] = flat - table.at(load_at(arc, pin, loads))
     return result, missing
 
 
@@ -131,9 +144,8 @@ def main():
         worst = 0.0
         for (pin, number, table_name), change in changes.items():
             arc = written[pin][1][number]
-            load = loads.get(pin) if arc["type"] == "rising_edge" else None
             flat = target(figures, pin, arc, table_name, side)
-            worst = max(worst, abs(arc["tables"][table_name].at(load) - flat))
+            worst = max(worst, abs(arc["tables"][table_name].at(load_at(arc, pin, loads)) - flat))
         moved = [abs(change) for change in changes.values()]
         print(f"{side}: {path}, {len(changes)} tables moved, mean {sum(moved) / len(moved):.1f} ps, "
               f"largest {max(moved):.1f} ps, read back within {worst:.3f} ps")
