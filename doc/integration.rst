@@ -433,8 +433,10 @@ databases, one folder per level (``build/views/sae/`` and
    * - ``sae.lef``
      - Outline, pins and the obstruction of the whole outline
    * - ``sae_ss.lib``, ``sae_tt.lib``, ``sae_ff.lib``
-     - Timing model of the routed block with its clock tree, each written in
-       a session with only its corner loaded
+     - Timing model of the routed block with flat port timing and the latest
+       clock to output, for late (max) analysis
+   * - ``sae_ss_early.lib``, ``sae_tt_early.lib``, ``sae_ff_early.lib``
+     - The same with the earliest clock to output, for early (min) analysis
    * - ``sae.v``
      - Netlist without supply pins, taps, fillers or decaps
    * - ``sae_pg.v``
@@ -457,12 +459,12 @@ its instance.
      - Views
    * - Setup
      - SS (0.63 V, 100 C)
-     - Netlists with SS SPEF and the ``func`` SDC, 5% OCV (SS Liberty for
-       early timing only, see below)
+     - ``sae_ss.lib`` as the max library and ``sae_ss_early.lib`` as the min
+       library, or the netlists with SS SPEF and the ``func`` SDC, 5% OCV
    * - Hold
      - SS and FF
-     - Netlists with SS and FF SPEF, both modes (Liberty for early timing
-       only)
+     - The same pairs at SS and FF, or the netlists with SS and FF SPEF,
+       both modes
    * - Power, IR drop, clock slew
      - TT (0.70 V)
      - TT Liberty and SPEF
@@ -478,23 +480,45 @@ extraction rules, so the three SPEF files carry the same parasitics. The kit's
 SRAM has a LEF and a Liberty but no layout, so the GDS holds no geometry for
 the 24 SRAMs, and the chip's DRC and LVS see their abstract only.
 
-The views were last built from run 15's tile and run 21's top (24 files),
-whose LEF has the 10.8 um strap pitch. The tile's ss and ff Liberty are the
-same as its final stage's.
+The Liberty files are the model that ``write_timing_model`` writes,
+with every port arc moved to flat timing of the delivered netlists and SPEF
+at the SDC's conditions: 5% OCV, the SDC's driving cells on the inputs, and
+each output at its SDC load (10 fF on the request ports, 5 fF on the
+others). ``clk`` and ``pclk`` are driven with the slew of the SDC's clock
+buffer but without its delay, so the chip's own clock buffer is counted
+once, at the pin. At SS that slew is 58.1 ps (rise) on the top's ``clk``
+and 51.4 ps on ``pclk``, and 63.6 ps on the tile's ``clk``. Setup, hold and
+the clock-tree paths are the same in both files of a corner, and the clock
+to output and the output transition differ. In OpenSTA they are read as a
+pair::
 
-The top's Liberty views are kinder than the block. ``make check-views``
-compares each port arc of ``sae_ss.lib`` with flat timing of run 21 and
-finds 11,060 of 11,168 values kinder by more than 1 ps (11,066 at FF): hold
-up to 86.0 ps (``host_data[250]``; 46.2 ps at FF), early clock-to-output up to 82.7 ps (``req1_valid``),
-late clock-to-output up to 133.8 ps (``scan_out[8]``), and a latest clock
-sink at 470.0 ps where flat timing finds 885.5 ps. The views carry neither
-the 5% OCV derates, which ``write_timing_model`` leaves out, nor the clock
-port's driving cell, which was left out because the model counted its delay
-into every arc. Until the views are rebuilt, the chip's sign-off should time
-the block flat from ``sae.v`` and ``sae_tile.v`` with their SPEF (each tile's
-under its instance) and the ``func`` and ``shift`` SDCs, with 5% OCV. The
-Liberty views serve floorplanning and early timing only (*Runs*, the top's
-Liberty views against flat timing).
+   read_liberty -corner ss -max sae_ss.lib
+   read_liberty -corner ss -min sae_ss_early.lib
+
+The derates are already in the numbers, so the chip's OCV derate must not
+be applied to the ``sae`` cell again, for cell delays or for cell checks
+(``set_timing_derate -cell_delay`` and ``-cell_check``, early and late, 1.0
+on the instance). A table is exact at the SDC's load, as OpenSTA reads it
+with the pin's own capacitance added, and follows the model's slope in load
+elsewhere. No table is indexed by the slew at ``clk``, so a chip that
+drives ``clk`` much slower than the slews above should time the block flat.
+``scan_out[8]`` and ``scan_out[9]`` reach their pins with 666.6 ps and
+486.6 ps of transition at SS under 5 fF, so their loads should be kept
+small. Reading only the late file for both
+analyses gives a clock to output 109 ps too late for hold on average at SS
+(up to 136.8 ps), and 67 ps at FF. The tile's files are made the same way
+from flat timing of one tile. The flow's own tile views, which the top's
+sign-off reads, are the model as written.
+
+The views were last built from run 22 (30 files). ``make check-views``
+compares every port value of both files of both levels with flat timing at
+SS and FF and finds none kinder (*Runs*, the top's Liberty views against
+flat timing). A chip wrapper timed through the views, with ``clk`` driven by
+the SDC's buffer, reads output hold 6.8 ps kinder on average at SS and input
+setup 8.2 ps kinder than the same wrapper timed flat, because the chip's
+buffer drives the pin's 15.7 fF as one lumped load. Output hold should
+therefore keep about 10 ps of margin at the chip when it is timed through
+the views.
 
 Estimates from the SRAM model
 -----------------------------
@@ -563,13 +587,7 @@ own checks:
    * - Quarter-load power
      - 47.5% of full load (runs 21 and 22)
      - 40%
-   * - Liberty views against flat timing
-     - 11,060 of 11,168 port values kinder, up to 133.8 ps (SS, runs 21 and 22)
-     - No value kinder than flat
 
-Flat timing passes on run 21 in both modes. Through the views the port
-budgets count from the top's own registers, and flat from every register,
-whose mean lies about 26 ps later at FF, so a chip that times the block
-through its views sees output hold about that much kinder than flat timing
-does. Each open item stands in the sign-off list of open items with its
-figure.
+Flat timing passes on runs 21 and 22 in both modes, and since 535f643 the
+top's Liberty views carry it. Each open item stands in the sign-off list of
+open items with its figure.

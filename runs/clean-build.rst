@@ -223,3 +223,24 @@ two at a time here because the release runs, at 9 and 10 jobs, took up to
 session; a quiet-machine figure for the detailed routes at 14 threads; the
 cause of the tile rebuild on the resumed ``make signoff``; the cause of the
 ``rtl`` verdict that changed with load.
+
+**Release runs at ee382e0.** The release runs were made again at ee382e0,
+which changes the views and their check and no input of a flow stage, on
+the same databases. A first attempt in a checkout under the cache folder
+found no locked limits beside it, so its tile run passed with ``lock`` not
+applicable (``SIGNOFF PASS sae_tile: 27 passed``), and its top run was
+stopped. In a clean checkout beside the main one, with ``build/flow22``
+linked in as before:
+
+- ``signoff run signoff/sae_tile.toml --release -D flow=build/flow22`` (8
+  jobs, 18 min): ``SIGNOFF PASS sae_tile: 28 passed; not applicable: frozen,
+  macros, antenna, rebuilt, levels, faults``, ``lock`` and ``record`` among
+  them.
+- ``signoff run signoff/sae.toml --release -D flow=build/flow22`` (8 jobs,
+  56 min, beside the views' flat sessions): ``SIGNOFF PASS sae: 30 passed;
+  not applicable: frozen, antenna, rebuilt, faults``, with setup +23.4 ps,
+  hold +2.2 ps, power 232.08 mW at TT and ``drc`` on 726 of 3,626 windows.
+
+The views of 535f643 on run 22 took 40 min (``make -j 2 views``, 30 files)
+and ``check-views`` 38 min; it passes at both levels (``runs/``, views
+against flat timing).

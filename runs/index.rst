@@ -70,7 +70,7 @@ ECO stage of 7abc79b, which times TT as well; its sign-off passes (hold at TT
 route, detailed route, ECO and final stages of a630925; its figures are from
 its whole sign-off run, which passes. Run 22 is ``make signoff`` on a clean
 checkout of c5c519f; its figures are from its release runs at 2fa5d35 on its
-databases (``build/flow22``). Its tile's final netlist and views are run
+databases (``build/flow22``), which the release runs at ee382e0 repeat. Its tile's final netlist and views are run
 15's and its top's final netlist is run 21's.
 
 .. include:: tile-first-placement.rst

@@ -15,19 +15,19 @@ Both levels pass sign-off. Run 22, `make signoff` on a clean checkout of
 c5c519f, repeats run 15's tile and run 21's top byte for byte in their final
 netlists, and its release runs end SIGNOFF PASS at both levels (tile 28
 checks, top 30 checks). The project's own checks still fail on the
-flat clock budget, the quarter-load power ratio and the top's Liberty
-views against flat timing (see the tables below); flat timing passes.
-Release 1.0 gives run 22's figures with these three items open (Release
-1.0, below). The RTL is frozen (see RTL freeze).
+flat clock budget and the quarter-load power ratio (see the tables below);
+flat timing passes, and since 535f643 the Liberty views carry flat
+timing and pass their check. Release 1.0 gives run 22's figures with these
+two items open (Release 1.0, below). The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
 Run 22 (`runs/`, build from a clean checkout) rebuilt both levels from
 commit c5c519f: its tile's final netlist and views are those of run 15, and
 its top's final netlist and final summary are those of run 21. Its release
-runs (`signoff run --release` at 2fa5d35 on run 22's databases) pass at both
-levels, and its project checks repeat run 21's. The table gives the
-figures of runs 15 and 21 as recorded there, which run 22 repeats; where a
+runs (`signoff run --release` at 2fa5d35, and again at ee382e0, on run 22's
+databases) pass at both levels, and its project checks repeat run 21's. The
+table gives the figures of runs 15 and 21 as recorded there, which run 22 repeats; where a
 figure was measured on run 22 itself, the row says so. Bench and mutant
 figures come from the landing run of the commit that carries this README.
 The runs are described in `runs/`.
@@ -180,7 +180,9 @@ the recipe were run one by one.
 Both final databases are ready 7 h 0 min after the start (the tile's 2 h 59
 min and the top's stages, 4 h 1 min, one after the other). `make views` took
 9 min, and the project checks, two at a time beside the release runs,
-1 h 57 min. The whole build thus takes about nine hours, more than the part of a
+1 h 57 min. The views now time both levels flat at each corner, which took
+40 min at `-j 2` on run 22, and `check-views` 38 min. The whole build thus
+takes about nine hours, more than the part of a
 working session that a build can use. The two levels' detailed routes take
 27 to 32 GB each, so they cannot run side by side, and the top waits for the
 tile's views. The top's ECO reroutes the whole block: a detailed route on a
@@ -202,7 +204,7 @@ The project's own checks cover what `signoff` does not:
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (run 22) |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 22, as run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 22, as run 15 tile in run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
-| `check-views` | Every port arc of the top's Liberty views at SS and FF against flat timing of the top and its tiles, from the `clk` port | fail: at SS 11,060 of 11,168 values kinder than flat, worst hold 86.0 ps and clock to output 133.8 ps, since the views carry no OCV derate and no clock driver (runs 21 and 22, `runs/`, views against flat timing); at FF 11,066 kinder, worst hold 46.2 ps |
+| `check-views` | Every port arc of both levels' Liberty views, late and early files, at SS and FF against flat timing from the clock ports | pass: 0 of 22,336 values at the top and 0 of 10,976 at the tile kinder than flat, at SS and at FF (run 22, views of 535f643); before ee382e0, 11,060 of 11,168 were kinder, by up to 133.8 ps (`runs/`, views against flat timing) |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 22, as run 15 tile in run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
@@ -220,36 +222,46 @@ view is missing, empty or not in its format. `make signoff` builds them too.
 | `LEVEL.gds` | Layout from the final stage |
 | `LEVEL.lef` | Abstract with the whole outline obstructed |
 | `LEVEL.v`, `LEVEL_pg.v` | Netlist without supply pins, taps, fillers and decaps; and with supply pins and every instance |
-| `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models, each written in a session with only its corner loaded |
+| `LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` | Timing models with every port arc at flat timing and the latest clock to output, for late (setup) analysis |
+| `LEVEL_ss_early.lib`, `LEVEL_tt_early.lib`, `LEVEL_ff_early.lib` | The same with the earliest clock to output, for early (hold) analysis |
 | `LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` | The final stage's extraction; ASAP7 has one set of rules, so the three files are the same |
 | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | Each mode's constraints as sign-off reads them, resolved on the built tree |
 
-The top's views read the tile's views of the same corner. `VIEWS_OUT` and
-`VIEWS_FROM` move the output and the build that is read. The views were
-built from run 15's tile and run 21's top, and again from run 22 (24
-files, `VIEWS PASS`, 9 min); the
-tile's ss and ff Liberty equal the final stage's. The top's SDC leaves the
-clock ports' driving cell out when views are written, as the tile's does.
-`make check-views` finds the top's Liberty views kinder than flat timing on
-11,060 of 11,168 port values at SS (runs 21 and 22), by up to 133.8 ps, because
-they carry neither the OCV derates nor the clock driver. Until they are
-rebuilt, the integration notes send the chip's sign-off to the netlists and
-SPEF, timed flat. Both levels of these views passed sign-off (runs 15 and
-21).
+`VIEWS_OUT` and `VIEWS_FROM` move the output and the build that is read.
+Each level's timing model is first written by `write_timing_model`, one
+corner per session, from an SDC without the clock ports' driving cell, as
+for the flow's own tile views; the top's model reads the tile's. That model
+leaves the OCV derates out and gives each output one clock-to-output table
+for early and late, so the top's was up to 133.8 ps kinder than flat timing.
+`make views` therefore times the delivered netlists and SPEF flat at each
+corner, with the SDC's derates, and moves every port arc of each model to
+those figures: the late file takes the latest clock to output and output
+transition, the early file the earliest. The flat sessions drive the clock
+ports with the slew of the SDC's clock driver but not its delay, which the
+chip's own clock buffer adds. Each table is exact where OpenSTA reads it at
+the output's SDC load (the load plus the pin's own capacitance) and keeps
+the model's slope elsewhere. The flow's own tile views, which the top's
+build and sign-off read, stay as `write_timing_model` writes them. The views
+of run 22 pass `make check-views` at SS and FF (`runs/`, views against flat
+timing).
 
 ## Release 1.0
 
 Release 1.0 gives the figures of run 22 (`runs/`, build from a clean
 checkout): both levels built by `make signoff` from a clean checkout of
-c5c519f and signed off with the sign-off configurations and records of
-2fa5d35, whose later commits change no input of a flow stage.
+c5c519f. Its release runs were made again at ee382e0, in a clean checkout
+beside the main one, on run 22's databases; ee382e0 and the later commits
+change no input of a flow stage, only the hand-off views, their check, the
+documents and the list of open items. The views come from `make views` on
+run 22 (Hand-off views, above).
 
 | Level | Release run | Verdict |
 |---|---|---|
-| `sae_tile` | `signoff run signoff/sae_tile.toml --release -D flow=build/flow22`, 10 jobs, 15 min | SIGNOFF PASS sae_tile, 28 passed, `lock` and `record` among them |
-| `sae` | `signoff run signoff/sae.toml --release -D flow=build/flow22`, 10 jobs, 44.5 min | SIGNOFF PASS sae, 30 passed, `lock`, `levels` and `record` among them |
+| `sae_tile` | `signoff run signoff/sae_tile.toml --release -D flow=build/flow22` at ee382e0, 8 jobs, 18 min | SIGNOFF PASS sae_tile, 28 passed, `lock` and `record` among them |
+| `sae` | `signoff run signoff/sae.toml --release -D flow=build/flow22` at ee382e0, 8 jobs, 56 min | SIGNOFF PASS sae, 30 passed, `lock`, `levels` and `record` among them; setup +23.4 ps, hold +2.2 ps, 232.08 mW at TT |
 
-`build/flow22` holds run 22's databases. Release 1.0 does not meet three
+The same runs at 2fa5d35 passed with the same counts (10 jobs, 15 and 44.5
+min). `build/flow22` holds run 22's databases. Release 1.0 does not meet two
 targets of the specification, each listed in `signoff/pending` with its
 figure and cause:
 
@@ -259,9 +271,19 @@ figure and cause:
 - Quarter-load power: 47.5% of full load (73.6 of 154.9 mW) against 40%.
   71.6% of idle power is in the clock tree above the gates, and the feeder's
   registers load all four lanes at quarter load.
-- The top's Liberty views are kinder than flat timing (11,060 of 11,168 port values at SS, by up to 133.8 ps): they
-  carry no OCV derate and no clock driver. The integration notes send chip
-  sign-off to the netlists and SPEF, timed flat, until they are rebuilt.
+
+Known weaknesses, outside sign-off and `make checks`:
+
+- Timed through the views in a chip wrapper (`scripts/views_chip.tcl`,
+  which fails on it), with `clk` driven by the SDC's buffer, output hold
+  reads 6.8 ps and input setup 8.2 ps kinder at SS than the same wrapper
+  timed flat (4.9 and 4.3 ps at FF), because the chip's buffer drives the
+  pin's whole 15.7 fF as one lumped load (`runs/`, views against flat
+  timing). The holds of `scan_in[0]` to `scan_in[7]` differ by 25 to 46 ps,
+  not explained.
+- `scan_out[8]` and `scan_out[9]` reach their ports with 666.6 ps and
+  486.6 ps of transition at SS under their 5 fF load. Sign-off's slew check
+  does not count ports.
 
 Also not met: `make signoff` did not run through in one go or inside one
 working session (Build time, above). The tile's sign-off inside the
