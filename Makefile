@@ -218,8 +218,8 @@ $(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_
 
 # Both levels to GDS, then sign-off of each and the project's own checks. The tile's
 # sign-off runs while the top is built, since only the top's sign-off reads its report.
-# The views build three at a time and the project checks four at a time, since the top's flat
-# sessions and the longer checks take about 9 GB each.
+# The views build three at a time with 4 threads each, and the project checks four at a
+# time, since the top's flat sessions and the longer checks take about 9 GB each.
 # The thread count is pinned, so that a rerun repeats the layout: 14 threads for each
 # OpenROAD stage and 10 sign-off jobs on this 15-core, 47 GB machine.
 SIGNOFF_THREADS ?= 14
@@ -235,6 +235,6 @@ signoff:
 	wait $$tile || status=1; \
 	tail -5 build/signoff/sae_tile.log; \
 	signoff run signoff/sae.toml -D flow=$(BUILD) --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -j 3 views || status=1; \
+	$(MAKE) -j 3 views VIEWS_THREADS=4 || status=1; \
 	$(MAKE) -k -j 4 checks || status=1; \
 	exit $$status
