@@ -504,9 +504,9 @@ elsewhere. No table is indexed by the slew at ``clk``, so a chip that
 drives ``clk`` much slower than the slews above should time the block flat.
 ``scan_out[8]`` and ``scan_out[9]`` reach their pins with 666.6 ps and
 486.6 ps of transition at SS under 5 fF, so their loads should be kept
-small. Reading only the late file for both
-analyses gives a clock to output 109 ps too late for hold on average at SS
-(up to 136.8 ps), and 67 ps at FF. The tile's files are made the same way
+small. Reading only the late file for both analyses gives a clock to
+output 107 ps too late for hold on average at SS (up to 133.9 ps), and 66 ps
+at FF. The tile's files are made the same way
 from flat timing of one tile. The flow's own tile views, which the top's
 sign-off reads, are the model as written.
 

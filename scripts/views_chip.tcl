@@ -476,25 +476,7 @@ if {$session eq "flat"} {
     close $channel
   }
 
-  # Boundary procs of the flat timing check, so that the tile pins are joined as there
-  set wanted {name_map spef_units net_blocks net_sections mapped joined_node add_half join_boundary}
-  set channel [open $root/scripts/timing_flat.tcl]
-  set command ""
-  foreach line [split [read $channel] \n] {
-    append command $line \n
-    if {![info complete $command]} {
-      continue
-    }
-    if {[regexp {^\s*proc\s+(\S+)} $command -> name] && $name in $wanted} {
-      eval $command
-      set wanted [lsearch -all -inline -not -exact $wanted $name]
-    }
-    set command ""
-  }
-  close $channel
-  if {[llength $wanted]} {
-    refuse "no proc $wanted in timing_flat.tcl"
-  }
+  source $root/scripts/flat_boundary.tcl
 
   set top_spef $views/sae/sae_$corner.spef
   set tile_spef $views/sae_tile/sae_tile_$corner.spef
