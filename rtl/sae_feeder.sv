@@ -51,9 +51,12 @@ module sae_feeder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept && host_keep != 4'd0) begin
-            beat_data <= host_data;
+    // Each lane loads only when it is kept, so that a beat with one kept lane moves one lane
+    for (genvar i = 0; i < 4; i++) begin : g_beat
+        always_ff @(posedge clk) begin
+            if (accept && host_keep[i]) begin
+                beat_data[64*i +: 64] <= host_data[64*i +: 64];
+            end
         end
     end
 
