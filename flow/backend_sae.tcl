@@ -22,6 +22,11 @@ set clock_split_registers_only 1
 # Registers that the builder hangs on a branch net move to a leaf buffer from 50 ps
 set clock_register_slew_ps 50
 set trim_register_delay 1
+
+# Delay buffers of the tree on small buffers, sized back up where a chain runs late
+set clock_delay_master BUFx2_ASAP7_75t_L
+set clock_delay_restore {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_delay_late_ps 4
 set delay_step_ps 25
 set clock_target_ps 530
 

@@ -13,6 +13,12 @@ set clock_gate_cluster_diameter 30
 # and its enable check. The four-wide gate has the same pins.
 set clock_gate_master ICGx4_ASAP7_75t_L
 
+# Delay buffers of the tree on a small buffer: the chains of the root buffer cost 0.56 mW
+# per tile in every load
+set clock_delay_master BUFx2_ASAP7_75t_L
+set clock_delay_restore {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_delay_late_ps 4
+
 # Clock nets whose loads see more slew than this at SS get the largest buffer, and
 # those still above the second figure are split in two. The sign-off limit is 60 ps
 # at the clock pins at typical. Routed, run 13 read 68.7 ps at SS at one register behind a

@@ -372,6 +372,143 @@ proc branch_medians {} {
   return [dict map {gated values} $found {lindex [lsort -real $values] [expr {[llength $values] / 2}]}]
 }
 
+# Delay buffers
+# The builder balances branches with chains of its root buffer, which costs the most
+# power per cell in the tree. Where clock_delay_master is set, each delay buffer that
+# drives only other delay buffers takes that smaller buffer. The last buffer of each
+# chain keeps its size, so the branches below it see the same slew. Then, from the root
+# down, a small buffer comes out wherever every chain end below it is late by more than
+# half its own delay.
+proc pin_arrival {name} {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise 1]
+  if {![dict exists $arrival clk ss]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $arrival clk ss]}]
+}
+
+if {[info exists clock_delay_master]} {
+  set small [[ord::get_db] findMaster $clock_delay_master]
+  sta::worst_slack_cmd max
+  set targets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match delaybuf_* $name]} {
+      continue
+    }
+    set arrival [pin_arrival $name/Y]
+    if {$arrival ne ""} {
+      lappend targets [list $arrival $name]
+    }
+  }
+  set swapped {}
+  foreach entry $targets {
+    set inst [$block findInst [lindex $entry 1]]
+    set chained 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ![string match delaybuf_* [[$iterm getInst] getName]]} {
+        set chained 0
+      }
+    }
+    if {$chained} {
+      $inst swapMaster $small
+      lappend swapped [$inst getName]
+    }
+  }
+  estimate_parasitics -placement
+  set target_of {}
+  foreach entry $targets {
+    dict set target_of [lindex $entry 1] [lindex $entry 0]
+  }
+  set removed 0
+  foreach entry [lsort -real -index 0 $targets] {
+    set name [lindex $entry 1]
+    if {$name ni $swapped} {
+      continue
+    }
+    sta::worst_slack_cmd max
+    set late [pin_arrival $name/Y]
+    set early [pin_arrival $name/A]
+    if {$late eq "" || $early eq ""} {
+      continue
+    }
+    set stage [expr {$late - $early}]
+    set lateness {}
+    set front [list $name]
+    while {[llength $front]} {
+      set next {}
+      foreach current $front {
+        foreach iterm [[[[$block findInst $current] findITerm Y] getNet] getITerms] {
+          set load [[$iterm getInst] getName]
+          if {[$iterm isOutputSignal] || ![string match delaybuf_* $load]} {
+            continue
+          }
+          set arrival [pin_arrival $load/Y]
+          if {$load in $swapped} {
+            lappend next $load
+          } elseif {$arrival ne ""} {
+            lappend lateness [expr {$arrival - [dict get $target_of $load]}]
+          }
+        }
+      }
+      set front $next
+    }
+    if {[llength $lateness] && [tcl::mathfunc::min {*}$lateness] > $stage / 2} {
+      remove_buffers $name
+      estimate_parasitics -placement
+      incr removed
+    }
+  }
+
+  # A chain end still late by more than clock_delay_late_ps gets its small buffers
+  # upsized a step at a time through clock_delay_restore, nearest first
+  set restored 0
+  foreach entry $targets {
+    lassign $entry target name
+    if {$name in $swapped} {
+      continue
+    }
+    set inst [$block findInst $name]
+    while {1} {
+      sta::worst_slack_cmd max
+      set arrival [pin_arrival $name/Y]
+      if {$arrival eq "" || $arrival - $target <= $clock_delay_late_ps} {
+        break
+      }
+      set driver ""
+      set current $inst
+      while {$driver eq ""} {
+        set upstream ""
+        foreach iterm [[[$current findITerm A] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set upstream [$iterm getInst]
+          }
+        }
+        if {$upstream eq "" || [$upstream getName] ni $swapped} {
+          break
+        }
+        if {[[$upstream getMaster] getName] ne [[$inst getMaster] getName]} {
+          set driver $upstream
+        }
+        set current $upstream
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set sizes [concat $clock_delay_restore [[$inst getMaster] getName]]
+      set size [lindex $sizes [expr {[lsearch $sizes [[$driver getMaster] getName]] + 1}]]
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      incr restored
+    }
+  }
+
+  set report [open $summary a]
+  puts $report [format "  delay buffers: %d of %d on %s, %d removed, %d restored" [llength $swapped] [llength $targets] $clock_delay_master $removed $restored]
+  close $report
+  report_clock_pins $summary "after the delay buffers"
+}
+
 # The builder balances the ungated register tree against the clock gates' branches with
 # a chain of delay buffers ahead of it. In the top it overshot by 80 to 160 ps (the
 # ungated median against the gated one in trials on run 8's placement). Where
