@@ -18,14 +18,15 @@ SDC_sae ?= constraints/sae_func.sdc
 TILE := $(BUILD)/sae_tile
 TOP := $(BUILD)/sae
 
-# The top is placed, clocked and routed on the routed tile's views. TILE_VIEWS_FROM=cts
-# gives the views of the tile after its clock tree, so that the top can go ahead while
-# the tile is routed; its ECO and final stages still read the routed tile's views. Those
-# earlier views put tile outputs up to 13 ps later at FF than the routed tile's (run 17),
-# which hold repair at the top then counted on. TILE_VIEWS_FROM=place gives the views of
-# the placed tile, whose clock pin still drives every sink unbuffered and so serves the
-# top's placement only.
-TILE_VIEWS_FROM ?= final
+# The top is placed, clocked and globally routed on the views of the tile after its clock
+# tree (TILE_VIEWS_FROM=cts), so that it can go ahead while the tile is routed. Its
+# detailed route needs only the tile's outline, and its ECO and final stages read the
+# routed tile's views. The earlier views put tile outputs up to 13 ps later at FF than
+# the routed tile's (run 17), which the ECO stage's hold repair then meets.
+# TILE_VIEWS_FROM=final waits for the routed tile, and TILE_VIEWS_FROM=place gives the
+# views of the placed tile, whose clock pin still drives every sink unbuffered and so
+# serves the top's placement only.
+TILE_VIEWS_FROM ?= cts
 FINAL_VIEWS := $(TILE)/final_views
 ifeq ($(TILE_VIEWS_FROM),place)
 VIEWS := $(TILE)/abstract
@@ -35,7 +36,7 @@ else
 VIEWS := $(TILE)/abstract_cts
 endif
 
-.PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile \
+.PHONY: test libs check-floorplan-tile check-floorplan-top check-floorplan-negative flow tile top place synth-tile floorplan-tile pdn-tile place-tile abstract-tile abstract-cts-tile \
 	synth-top floorplan-top pdn-top place-top cts-tile grt-tile route-tile eco-tile final-tile cts-top grt-top route-top eco-top final-top \
 	clean-flow FORCE
 
@@ -63,6 +64,7 @@ floorplan-tile: $(TILE)/floorplan.odb
 pdn-tile: $(TILE)/pdn.odb
 place-tile: $(TILE)/place.odb $(TILE)/place.png
 abstract-tile: $(TILE)/abstract/sae_tile.lef
+abstract-cts-tile: $(TILE)/abstract_cts/sae_tile.lef $(TILE)/abstract_cts/sae_tile_ss.lib $(TILE)/abstract_cts/sae_tile_ff.lib
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -216,17 +218,26 @@ $(TOP)/cts.sig $(TOP)/grt.sig $(TOP)/route.sig: $(TILE_VIEWS)
 $(TOP)/cts.sig: flow/cts_gates.tcl flow/cts_ports.tcl
 $(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_tile_ss.lib $(FINAL_VIEWS)/sae_tile_ff.lib
 
-# Both levels to GDS, then sign-off of each and the project's own checks. The tile's
-# sign-off runs while the top is built, since only the top's sign-off reads its report.
-# The views build three at a time with 4 threads each, and the project checks four at a
-# time, since the top's flat sessions and the longer checks take about 9 GB each.
-# The thread count is pinned, so that a rerun repeats the layout: 14 threads for each
-# OpenROAD stage and 10 sign-off jobs on this 15-core, 47 GB machine.
+# Both levels to GDS, then sign-off of each and the project's own checks. Once the tile
+# has its clock tree, its routing and the top's placement, tree and global route run side
+# by side, 10 and 4 threads. The top's make holds the tile's files with -o, so that the two
+# never rewrite the same stage signature. The tile's sign-off runs while the top is
+# routed, since only the top's sign-off reads its report. The views build three at a time
+# with 4 threads each, and the project checks four at a time, since the top's flat
+# sessions and the longer checks take about 9 GB each. The thread counts are pinned, so
+# that a rerun repeats the layout: 14 threads for each OpenROAD stage outside the overlap
+# and 10 sign-off jobs on this 15-core, 47 GB machine.
 SIGNOFF_THREADS ?= 14
+SIGNOFF_TILE_THREADS ?= 10
+SIGNOFF_TOP_THREADS ?= 4
 SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff:
-	$(MAKE) final-tile THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) abstract-cts-tile THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) final-tile THREADS=$(SIGNOFF_TILE_THREADS) & tile=$$!; \
+	$(MAKE) grt-top THREADS=$(SIGNOFF_TOP_THREADS) $(foreach file,$(TILE_VIEWS) $(TILE)/scan.txt,-o $(file)) \
+	  || { wait $$tile; exit 1; }; \
+	wait $$tile
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/sae_tile.toml -D flow=$(BUILD) --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) \
