@@ -97,3 +97,4 @@ databases (``build/flow22``), which the release runs at ee382e0 repeat. Its tile
 .. include:: top-quick-grt.rst
 .. include:: views-flat.rst
 .. include:: clean-build.rst
+.. include:: power-attempts.rst
