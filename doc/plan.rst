@@ -26,8 +26,10 @@ Record flow
 ~~~~~~~~~~~
 
 A record is a key (the word address) and an addend. The feeder registers each
-host beat of four records at the west edge and works out, one stage ahead,
-which lanes belong to which tile. The tile is given by three key bits that the
+host beat of four records at the west edge, each 64-bit lane only when its
+keep bit is set, and works out, one stage ahead, which lanes belong to which
+tile. An unkept lane keeps its old value, so a beat with one record moves one
+lane of wires and not four. The tile is given by three key bits that the
 interleave select s picks (``key[s+2:s]``). Because s is at least 4, all
 sixteen words of a line go to the same tile.
 
