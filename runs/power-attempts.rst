@@ -105,7 +105,9 @@ at uniform addresses (the breakdown above), which scale with the work and not
 with the registers.
 
 Run 23 builds the feeder lanes and the delay buffers (``make signoff`` on a
-clean checkout of a59f6b7). The request words stay out: they change the
+clean checkout of a59f6b7). Its own clock-tree databases, measured the same
+way, read 150.21 mW at full load, 67.12 mW (44.7%) at quarter load and
+21.39 mW (14.2%) at idle, as the sum above. The request words stay out: they change the
 tile's interface, gain 0.8 point at quarter load and lose 0.3 point at idle.
 
 Not measured
