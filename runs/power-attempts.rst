@@ -119,3 +119,9 @@ Not measured
   again at 4 or 8 threads (run 22: 14), so their figures carry the change of
   placement with them. The delay-buffer trial kept run 22's placements.
 * Timing was read at the clock-tree stage only.
+* The swap runs after the tree's slew pass and does not skip a delay buffer
+  that the pass had upsized for a long wire. On run 23's top, three delay
+  buffers on small cells give 89.5, 56.2 and 49.4 ps of slew at SS at the
+  next buffer's input, where the pass holds 45 ps; none of them drives a
+  register or a gate. The tile's worst is 44.1 ps. The swap should leave such
+  buffers at their size; this is not changed in a59f6b7, which run 23 builds.
