@@ -220,13 +220,15 @@ $(TOP)/eco.sig $(TOP)/final.sig: $(FINAL_VIEWS)/sae_tile.lef $(FINAL_VIEWS)/sae_
 
 # Both levels to GDS, then sign-off of each and the project's own checks. Once the tile
 # has its clock tree, its routing and the top's placement, tree and global route run side
-# by side, 10 and 4 threads. The top's make holds the tile's files with -o, so that the two
-# never rewrite the same stage signature. The tile's sign-off runs while the top is
-# routed, since only the top's sign-off reads its report. The views build three at a time
-# with 4 threads each, and the project checks four at a time, since the top's flat
-# sessions and the longer checks take about 9 GB each. The thread counts are pinned, so
-# that a rerun repeats the layout: 14 threads for each OpenROAD stage outside the overlap
-# and 10 sign-off jobs on this 15-core, 47 GB machine.
+# by side, 10 and 4 threads. Each make runs the signature rule of every stage that it
+# passes, so the top's make starts a minute after the tile's, once that one has passed the
+# tile's earlier stages; holding the tile's views with -o instead made a make of the top's
+# stages rebuild the tile's synthesis (run 23). The tile's sign-off then runs alone, since
+# the kernel ended the top's detailed route (25 to 32 GB) for memory beside it in runs 22
+# and 23. The views build three at a time with 4 threads each, and the project checks four
+# at a time, since the top's flat sessions and the longer checks take about 9 GB each. The
+# thread counts are pinned, so that a rerun repeats the layout: 14 threads for each
+# OpenROAD stage outside the overlap and 10 sign-off jobs on this 15-core, 47 GB machine.
 SIGNOFF_THREADS ?= 14
 SIGNOFF_TILE_THREADS ?= 10
 SIGNOFF_TOP_THREADS ?= 4
@@ -235,16 +237,15 @@ SIGNOFF_JOBS ?= 10
 signoff:
 	$(MAKE) abstract-cts-tile THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) final-tile THREADS=$(SIGNOFF_TILE_THREADS) & tile=$$!; \
-	$(MAKE) grt-top THREADS=$(SIGNOFF_TOP_THREADS) $(foreach file,$(TILE_VIEWS) $(TILE)/scan.txt,-o $(file)) \
-	  || { wait $$tile; exit 1; }; \
+	sleep 60; \
+	$(MAKE) grt-top THREADS=$(SIGNOFF_TOP_THREADS) || { wait $$tile; exit 1; }; \
 	wait $$tile
 	@mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/sae_tile.toml -D flow=$(BUILD) --out build/signoff/sae_tile -j $(SIGNOFF_JOBS) \
-	  > build/signoff/sae_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) final-top THREADS=$(SIGNOFF_THREADS) || { wait $$tile; tail -5 build/signoff/sae_tile.log; exit 1; }; \
-	wait $$tile || status=1; \
+	  > build/signoff/sae_tile.log 2>&1 || status=1; \
 	tail -5 build/signoff/sae_tile.log; \
+	$(MAKE) final-top THREADS=$(SIGNOFF_THREADS) || exit 1; \
 	signoff run signoff/sae.toml -D flow=$(BUILD) --out build/signoff/sae -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -j 3 views VIEWS_THREADS=4 || status=1; \
 	$(MAKE) -k -j 4 checks || status=1; \
