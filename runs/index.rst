@@ -32,6 +32,8 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 21     sae       GDS, sign-off   a630925  +23.4   0        +2.2     0         0       357,450   `top-quick-grt`_
 22     sae_tile  GDS, sign-off   c5c519f  +4.7    0        +3.1     0         0       18,414    `clean-build`_
 22     sae       GDS, sign-off   c5c519f  +23.4   0        +2.2     0         0       357,450   `clean-build`_
+23     sae_tile  GDS, sign-off   a59f6b7  +12.7   0        +4.1     0         0       18,414    `overlap-build`_
+23     sae       global route    a59f6b7  -100.0  -584.1   -5.4     0         n/a     n/a       `overlap-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -72,6 +74,9 @@ its whole sign-off run, which passes. Run 22 is ``make signoff`` on a clean
 checkout of c5c519f; its figures are from its release runs at 2fa5d35 on its
 databases (``build/flow22``), which the release runs at ee382e0 repeat. Its tile's final netlist and views are run
 15's and its top's final netlist is run 21's.
+Run 23 is ``make signoff`` on a clean checkout of a59f6b7; its tile's figures
+are from the recipe's sign-off run, and its top's row gives the global route,
+the last stage that it had finished when this table was written.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -98,3 +103,4 @@ databases (``build/flow22``), which the release runs at ee382e0 repeat. Its tile
 .. include:: views-flat.rst
 .. include:: clean-build.rst
 .. include:: power-attempts.rst
+.. include:: overlap-build.rst

@@ -25,9 +25,12 @@ bit, the clock trees build their delay chains from small buffers, and
 `make signoff` routes the tile while the top is placed. Judged at the
 clock-tree stage, the first two take quarter load from 48.0% to about 44.7%
 of full load and idle from 15.2% to about 14.2% (`runs/`, quarter-load power).
-Run 23, `make signoff` on a clean checkout of a59f6b7, builds them; until it is
-recorded, every figure below is run 22's, from c5c519f, and the layout of the
-current RTL and flow is not yet signed off.
+Run 23, `make signoff` on a clean checkout of a59f6b7, builds them. Its tile
+passes sign-off (28 checks, setup +12.7 ps, 12.51 mW against run 22's 12.70
+mW); its top was in detailed routing when this README was written, so
+every other figure below is run 22's, from c5c519f, and the layout of the
+current top is not yet signed off (`runs/`, build with the top started on
+the tile's clock-tree views).
 
 ## Targets and results
 
@@ -211,7 +214,15 @@ threads. The top's ECO and final stages still read the routed tile's views;
 runs 17 and 18 showed the earlier views to differ by up to 13 ps of hold at
 the tile's outputs, which the ECO stage's hold repair then meets. On run 22's
 stage times this saves about an hour and a half. Run 23 is the first whole
-build so, started at 01:09 UTC; its times are recorded when it ends.
+build so: the tile's clock-tree views were ready after 13.5 min, the top
+reached its global route 1 h 11 min later at 4 threads, and the tile's final
+stage came 1 h 52 min after the start, against 2 h 59 min in run 22. The
+tile's sign-off, which then ran beside the top's detailed route, took the
+memory that the route needed, and the kernel ended the route, as in run 22;
+since 12a7db5 the tile's sign-off runs alone first (about 18 min). On run 23's
+times the recipe now reaches the top's final stage in about 4 h 40 min and
+its sign-off in about 5 h 30 min; the views and the project checks add about
+2 h 20 min, so the whole recipe still runs past one working session.
 
 The project's own checks cover what `signoff` does not:
 
