@@ -316,7 +316,12 @@ Known weaknesses, outside sign-off and `make checks`:
   not explained.
 - `scan_out[8]` and `scan_out[9]` reach their ports with 666.6 ps and
   486.6 ps of transition at SS under their 5 fF load. Sign-off's slew check
-  does not count ports.
+  does not count ports. The cause is in `flow/stitch.tcl`, which places each
+  port's scan buffer (BUFx4) on the chain's last cell: those of chains 8 and
+  9 stand 500 um and 367 um from their ports in run 22, so the buffer drives
+  the whole wire. Placing the buffer at its port would leave the long wire on
+  the chain's own net, which timing repair buffers. Not changed: the script is
+  an input of both levels' placement, so the change needs a whole build.
 
 Also not met: `make signoff` did not run through in one go or inside one
 working session (Build time, above). The tile's sign-off inside the
