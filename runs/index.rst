@@ -33,7 +33,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 22     sae_tile  GDS, sign-off   c5c519f  +4.7    0        +3.1     0         0       18,414    `clean-build`_
 22     sae       GDS, sign-off   c5c519f  +23.4   0        +2.2     0         0       357,450   `clean-build`_
 23     sae_tile  GDS, sign-off   a59f6b7  +12.7   0        +4.1     0         0       18,414    `overlap-build`_
-23     sae       global route    a59f6b7  -100.0  -584.1   -5.4     0         n/a     n/a       `overlap-build`_
+23     sae       detailed route  a59f6b7  +8.4    0        +5.0     0         0       n/a       `overlap-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -75,8 +75,10 @@ checkout of c5c519f; its figures are from its release runs at 2fa5d35 on its
 databases (``build/flow22``), which the release runs at ee382e0 repeat. Its tile's final netlist and views are run
 15's and its top's final netlist is run 21's.
 Run 23 is ``make signoff`` on a clean checkout of a59f6b7; its tile's figures
-are from the recipe's sign-off run, and its top's row gives the global route,
-the last stage that it had finished when this table was written.
+are from the recipe's sign-off run, and its top's row gives
+the router's count after its detailed route and the ECO stage's timing
+after its edits, before the ECO's own detailed route, which was running when
+this table was written.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst

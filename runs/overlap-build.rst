@@ -74,11 +74,31 @@ with ``-o``, and a dry run shows that the top's make then runs the tile's
 signature rules while the tile's own make may be running them; 12a7db5
 drops the ``-o`` and starts the top's make a minute after the tile's.
 
+**Top, routed.** The restarted detailed route took 1 h 10 min at 31.5 GB
+and ended with no violation, through counts close to run 22's (23,654,
+2,623, 1,815, 114, then 69 down to 0). The ECO stage then read, extracted:
+
+==============================  ===============  ===============
+Top, ECO stage (SS unless FF)   Routed           After the ECO's edits
+==============================  ===============  ===============
+Setup                           -72.1 ps         +8.4 ps
+Hold at SS, FF, TT              +0.1, -24.9,     +7.8, +5.0,
+                                -35.2 ps         +5.1 ps
+Slew violators (SS), worst      56, 365.0 ps     45, 339.5 ps
+==============================  ===============  ===============
+
+Its useful skew put 10 delay buffers ahead of the clock pins of 5 clock
+gates (-72.1 to -56.5 ps), and setup repair did the rest. Its edits added
+215 cells and left 494 nets to route again; that detailed route was running
+when this record was written. Run 22's ECO stage left 14 slew violators by
+the same count, and its sign-off's slew check passed (318.1 ps worst), so
+the 45 here may not pass.
+
 Open at the time of writing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top's detailed route, ECO and final stages, its sign-off, the views
-  and the project checks of run 23.
+* The top's ECO detailed route and final stage, its sign-off, the views and
+  the project checks of run 23.
 * The tile's sign-off ran inside the recipe; ``--record`` and
   ``--release`` were not run, so ``runs/signoff.csv`` still holds run 15's
   tile.

@@ -27,9 +27,10 @@ clock-tree stage, the first two take quarter load from 48.0% to about 44.7%
 of full load and idle from 15.2% to about 14.2% (`runs/`, quarter-load power).
 Run 23, `make signoff` on a clean checkout of a59f6b7, builds them. Its tile
 passes sign-off (28 checks, setup +12.7 ps, 12.51 mW against run 22's 12.70
-mW); its top was in detailed routing when this README was written, so
-every other figure below is run 22's, from c5c519f, and the layout of the
-current top is not yet signed off (`runs/`, build with the top started on
+mW). Its top routed with no violation, and its ECO stage read +8.4 ps of
+setup and +5.0 ps of hold after its edits, whose detailed route was running
+when this README was written. Every other figure below is run 22's, from
+c5c519f, and the layout of the current top is not yet signed off (`runs/`, build with the top started on
 the tile's clock-tree views).
 
 ## Targets and results
