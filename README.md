@@ -11,7 +11,7 @@ eight times, and the top `sae` with the feeder, 24 run buffers
 
 ![Top level after routing (run 21, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
-Both levels pass sign-off. Run 22, `make signoff` on a clean checkout of
+Release 1.0 passes sign-off at both levels. Run 22, `make signoff` on a clean checkout of
 c5c519f, repeats run 15's tile and run 21's top byte for byte in their final
 netlists, and its release runs end SIGNOFF PASS at both levels (tile 28
 checks, top 30 checks). The project's own checks still fail on the
@@ -30,8 +30,8 @@ passes sign-off (28 checks, setup +12.7 ps, 12.51 mW against run 22's 12.70
 mW). Its top routed with no violation, and its ECO stage read +8.4 ps of
 setup and +5.0 ps of hold after its edits, whose detailed route was running
 when this README was written. Every other figure below is run 22's, from
-c5c519f, and the layout of the current top is not yet signed off (`runs/`, build with the top started on
-the tile's clock-tree views).
+c5c519f, and the layout of the current top is not yet signed off
+(`runs/`, build with the top started on the tile's clock-tree views).
 
 ## Targets and results
 
