@@ -229,10 +229,12 @@ proc clock_net_slews {} {
 }
 
 set largest [[ord::get_db] findMaster $clock_largest_buffer]
+set upsized {}
 foreach item [clock_net_slews] {
   lassign $item net driver loads worst
   if {$worst > $clock_upsize_slew_ps} {
     $driver swapMaster $largest
+    lappend upsized [$driver getName]
   }
 }
 
@@ -376,7 +378,8 @@ proc branch_medians {} {
 # The builder balances branches with chains of its root buffer, which costs the most
 # power per cell in the tree. Where clock_delay_master is set, each delay buffer that
 # drives only other delay buffers takes that smaller buffer. The last buffer of each
-# chain keeps its size, so the branches below it see the same slew. Then, from the root
+# chain keeps its size, so the branches below it see the same slew, and so does a buffer
+# that the slew pass above upsized. Then, from the root
 # down, a small buffer comes out wherever every chain end below it is late by more than
 # half its own delay.
 proc pin_arrival {name} {
@@ -410,7 +413,9 @@ if {[info exists clock_delay_master]} {
         set chained 0
       }
     }
-    if {$chained} {
+    # A buffer that the slew pass upsized keeps its size: on run 23's top three such
+    # buffers, once small, gave 89.5, 56.2 and 49.4 ps at SS at the next buffer's input
+    if {$chained && [$inst getName] ni $upsized} {
       $inst swapMaster $small
       lappend swapped [$inst getName]
     }

@@ -203,21 +203,20 @@ foreach {port count first} $scan_chains {
       }
     }
     # Where the settings name a port buffer, the chain reaches its port through one,
-    # placed on the chain's last cell. Sign-off wants a buffer between a port and logic.
+    # placed at the core's edge next to the port, so that the port's own wire is short and
+    # repair buffers the wire from the chain's last cell. Sign-off wants a buffer between a
+    # port and logic. Run 22 placed it on the chain's last cell, 500 and 367 um from
+    # scan_out[8] and [9], whose transitions then reached 666.6 and 486.6 ps at SS.
     if {[info exists scan_out_buffer]} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
       [$buffer findITerm A] connect $previous
       set previous [odb::dbNet_create $block "scan_out_buffered_$index"]
       [$buffer findITerm Y] connect $previous
-      if {[llength $flops]} {
-        $buffer setLocation {*}[[lindex $flops end] getLocation]
-      } else {
-        set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
-        if {$index < $scan_tile_chains} {
-          set box [[[dict get $tiles $index] findITerm "scan_out\[1\]"] getBBox]
-        }
-        $buffer setLocation [$box xMin] [$box yMin]
-      }
+      set box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     }
     $scan_out connect $previous
