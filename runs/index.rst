@@ -34,6 +34,8 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 22     sae       GDS, sign-off   c5c519f  +23.4   0        +2.2     0         0       357,450   `clean-build`_
 23     sae_tile  GDS, sign-off   a59f6b7  +12.7   0        +4.1     0         0       18,414    `overlap-build`_
 23     sae       detailed route  a59f6b7  +8.4    0        +5.0     0         0       n/a       `overlap-build`_
+24     sae_tile  GDS             9d39cf8  +12.7   0        +4.1     0         n/a     18,414    `scan-port-build`_
+24     sae       global route    9d39cf8  -108.7  -508.4   +1.9     0         n/a     n/a       `scan-port-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -79,6 +81,12 @@ are from the recipe's sign-off run, and its top's row gives
 the router's count after its detailed route and the ECO stage's timing
 after its edits, before the ECO's own detailed route, which was running when
 this table was written.
+Its top never got further: the session ended that route and the machine
+was replaced. Run 24 is ``make signoff`` on a clean checkout of 9d39cf8,
+with the recipe's last steps run by hand; its tile's row gives the final
+stage's own extracted figures (the area is the outline in um2), and its top's
+row the global route after repair, the stage reached when this table was
+written (its detailed route was running).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -106,3 +114,4 @@ this table was written.
 .. include:: clean-build.rst
 .. include:: power-attempts.rst
 .. include:: overlap-build.rst
+.. include:: scan-port-build.rst

@@ -94,12 +94,14 @@ when this record was written. Run 22's ECO stage left 14 slew violators by
 the same count, and its sign-off's slew check passed (318.1 ps worst), so
 the 45 here may not pass.
 
-Open at the time of writing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+End of run 23
+~~~~~~~~~~~~~
 
-* The top's ECO detailed route and final stage, its sign-off, the views and
-  the project checks of run 23.
-* The tile's sign-off ran inside the recipe; ``--record`` and
-  ``--release`` were not run, so ``runs/signoff.csv`` still holds run 15's
-  tile.
-* The cause of the cascade with ``make -o`` is not found.
+The top's ECO detailed route was still running when the working session
+ended, which ended it too, and the build machine was then replaced, so run
+23's databases are gone. Run 23 therefore has no top beyond the ECO stage's
+edits: no final database, no sign-off of the top, no views and no project
+checks. Its tile's sign-off (above) stands as recorded; ``--record`` and
+``--release`` were not run on it, so ``runs/signoff.csv`` still holds run
+15's tile. Run 24 (below) builds the same design again with two flow fixes.
+The cause of the cascade with ``make -o`` is not found.

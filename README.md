@@ -25,13 +25,21 @@ bit, the clock trees build their delay chains from small buffers, and
 `make signoff` routes the tile while the top is placed. Judged at the
 clock-tree stage, the first two take quarter load from 48.0% to about 44.7%
 of full load and idle from 15.2% to about 14.2% (`runs/`, quarter-load power).
-Run 23, `make signoff` on a clean checkout of a59f6b7, builds them. Its tile
-passes sign-off (28 checks, setup +12.7 ps, 12.51 mW against run 22's 12.70
-mW). Its top routed with no violation, and its ECO stage read +8.4 ps of
-setup and +5.0 ps of hold after its edits, whose detailed route was running
-when this README was written. Every other figure below is run 22's, from
-c5c519f, and the layout of the current top is not yet signed off
-(`runs/`, build with the top started on the tile's clock-tree views).
+Run 23 (a59f6b7) signed off its tile but lost its top with its build machine.
+Run 24, `make signoff` on a clean checkout of 9d39cf8 with its last steps run
+by hand, builds the same design with the `scan_out` buffers at their ports
+(`runs/`, build with the scan_out buffers at their ports). Its tile repeats
+run 23's figures (setup +12.7 ps, hold +4.1 ps, extracted), and its tile
+sign-off was running when this README was written; its top's detailed route
+was running too, so the top of a59f6b7 and later is not yet signed off and
+has no extracted power figure. Every other figure below is run 22's, from
+c5c519f.
+
+Since the commit after run 24's, the top's clock nets route on M6 and M7 and
+the clock-tree stage repairs clock nets again after its split pass. Judged
+at global route on run 24's tree, they bring the tile clock pins from 535.6
+to 589.9 ps down to 478.3 to 512.3 ps at SS and setup before repair from
+-233.5 to -98.3 ps, with no overflow. No routed build has them yet.
 
 ## Targets and results
 
@@ -315,17 +323,22 @@ Known weaknesses, outside sign-off and `make checks`:
   pin's whole 15.7 fF as one lumped load (`runs/`, views against flat
   timing). The holds of `scan_in[0]` to `scan_in[7]` differ by 25 to 46 ps,
   not explained.
-- `scan_out[8]` and `scan_out[9]` reach their ports with 666.6 ps and
-  486.6 ps of transition at SS under their 5 fF load. Sign-off's slew check
-  does not count ports. The cause is in `flow/stitch.tcl`, which places each
-  port's scan buffer (BUFx4) on the chain's last cell: those of chains 8 and
-  9 stand 500 um and 367 um from their ports in run 22, so the buffer drives
-  the whole wire. Placing the buffer at its port would leave the long wire on
-  the chain's own net, which timing repair buffers. Not changed: the script is
-  an input of both levels' placement, so the change needs a whole build.
+- In Release 1.0, `scan_out[8]` and `scan_out[9]` reach their ports with
+  666.6 ps and 486.6 ps of transition at SS under their 5 fF load, since
+  `flow/stitch.tcl` placed each port's scan buffer on the chain's last cell,
+  500 um and 367 um from its port. Sign-off's slew check does not count
+  ports. Since 9d39cf8 the buffers stand at the core's edge beside their
+  ports: run 24's clock-tree stage reads 22.7 to 28.7 ps at the ten ports on
+  placement parasitics at SS. No routed, extracted figure exists yet.
+- The comment of 9d39cf8 on the clock-tree stage's delay-buffer swap gave a
+  wrong cause for three slow clock-buffer inputs of run 23's top (90.3, 56.2
+  and 49.4 ps at SS): they are driven by the `pclk` port and by small delay
+  buffers, not by buffers that the slew pass upsized, so that guard changed
+  nothing in run 24. The comment is corrected in the commit after run 24's.
 
 Also not met: `make signoff` did not run through in one go or inside one
-working session (Build time, above). The tile's sign-off inside the
+working session (Build time, above); on run 24's machine the tile's detailed
+route alone took 2 h 27 min at 10 threads against about 1 h 20 min in run 23. The tile's sign-off inside the
 recipe failed on a stale record in the clone (`record`) and, run again
 under load, on `rtl`, which passed alone and in the release run on the
 same files (`runs/`, build from a clean checkout).
