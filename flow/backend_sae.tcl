@@ -1,7 +1,12 @@
 # Top back-end settings by stage
 
 # clock tree
-set clock_layers M4-M7
+# Clock nets on M6 and M7, where M7 is 3.8% used after the top's global route: on run
+# 24's tree, global-route parasitics put the tile pins at 480.2 to 527.0 ps at SS against
+# 535.6 to 589.9 ps with the clock on M4 to M7, and the top's latest register at 854.2 ps
+# against 985.4 ps, with no overflow in either (runs, build with the scan_out buffers at
+# their ports)
+set clock_layers M6-M7
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
@@ -19,6 +24,10 @@ set clock_upsize_slew_ps 45
 # a trial). From 45 ps at placement, since routed slews read higher.
 set clock_split_slew_ps 45
 set clock_split_registers_only 1
+# The builder's net repair again after the split pass (run 24's placement: clock-pin slew
+# 106.1 ps against 131.6 ps at the worst corner, setup -126.4 ps against -177.7 ps at SS
+# and hold +14.3 ps against -48.5 ps at FF after the stage's repair)
+set clock_repair_after_split 1
 # Registers that the builder hangs on a branch net move to a leaf buffer from 50 ps
 set clock_register_slew_ps 50
 set trim_register_delay 1

@@ -289,6 +289,15 @@ foreach item [clock_net_slews] {
 }
 puts "clock nets split: $split"
 
+# The split pass puts each copy at the centre of the far half of its loads, on its
+# driver's input net, which then runs long: run 24's top had clkcopy_0 at the end of a
+# 356.5 um net with 508.4 ps of slew at SS. Where clock_repair_after_split is set, the
+# builder's net repair runs again on the tree as it now stands.
+if {[info exists clock_repair_after_split] && $clock_repair_after_split} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
+
 # Registers on branch nets
 # The builder hangs a few registers straight on a branch net that otherwise feeds leaf
 # buffers, up to 50 um from its driver (run 15's first tree: 121 ps at SS on
@@ -413,8 +422,10 @@ if {[info exists clock_delay_master]} {
         set chained 0
       }
     }
-    # A buffer that the slew pass upsized keeps its size: on run 23's top three such
-    # buffers, once small, gave 89.5, 56.2 and 49.4 ps at SS at the next buffer's input
+    # A buffer that the slew pass upsized keeps its size. In run 24 the pass upsized no
+    # delay buffer at either level, so this kept none; the three slow buffer inputs of
+    # run 23's top that it was meant for are driven by the pclk port and by small delay
+    # buffers ahead of their chain's BUFx24
     if {$chained && [$inst getName] ni $upsized} {
       $inst swapMaster $small
       lappend swapped [$inst getName]
