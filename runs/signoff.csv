@@ -30,15 +30,15 @@ sae_tile,bench_quarter_start_ns,84
 sae_tile,bench_records_per_kcycle,4000
 sae_tile,bench_stream_order_batch_cycles,477
 sae_tile,bench_uniform_records_per_kcycle,2593
-sae_tile,cell_area_um2,11622.1
+sae_tile,cell_area_um2,11608.5
 sae_tile,core_area_um2,17747
 sae_tile,die_area_um2,18414.2
 sae_tile,excepted_endpoints,0
 sae_tile,exceptions,2
-sae_tile,hold_slack_ns,0.003098
+sae_tile,hold_slack_ns,0.004069
 sae_tile,period_ns,1
-sae_tile,power_mw,12.7014
-sae_tile,setup_slack_ns,0.004656
+sae_tile,power_mw,12.5119
+sae_tile,setup_slack_ns,0.01267
 sae_tile,synth_cells,64696
 sae_tile,timed_endpoints,68962
-sae_tile,wire_length_um,515960
+sae_tile,wire_length_um,514531
