@@ -47,17 +47,23 @@ module sae_apb (
     // During core reset an open access is closed and then refused like a new one. An access is
     // refused only if the core still shows reset two cycles after it arrived, because the synchronized
     // reset lags the pin. An access that starts just after rst_n rises is therefore performed.
+    // The count also runs in the APB side's own reset tail, so that an access arriving there is
+    // judged against rst_n at the end of its setup phase like any other.
+    logic [1:0] hold_next;
+
+    assign hold_next = pending & ~core_rst_n_pclk ? hold_count + 2'd1 : 2'd0;
+
     always_ff @(posedge pclk) begin
         if (!apb_rst_n) begin
             request_toggle <= 1'b0;
             busy           <= 1'b0;
-            hold_count     <= 2'd0;
+            hold_count     <= hold_next;
             apb_pready     <= 1'b0;
             apb_pslverr    <= 1'b0;
         end else if (!core_rst_n_pclk) begin
             request_toggle <= 1'b0;
             busy           <= 1'b0;
-            hold_count     <= pending ? hold_count + 2'd1 : 2'd0;
+            hold_count     <= hold_next;
             apb_pready     <= pending & hold_count == 2'd2;
             apb_pslverr    <= pending & hold_count == 2'd2;
         end else begin
