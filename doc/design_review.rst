@@ -110,12 +110,12 @@ testbench ``tb/sae_tb.sv``.
    * - R9. Uniform addresses at full rate cannot keep up with three buffers
      - With about 256 lines a batch the last pass needs 512 port beats, and
        a batch takes about 900 cycles against a 512-cycle fill. Three
-       buffers cannot overlap them, and the engine runs at about 2.3
-       records per cycle.
+       buffers cannot overlap them, and the engine's rate falls to the
+       bound given under Throughput in *Urtite-SAE interface*.
      - Medium
      - None within three buffers per tile and two-beat requests, which the
-       requirements fix. The plan states the rate and its cause, and quarter
-       load keeps up.
+       requirements fix. The interface states the bound and the plan its
+       cause, and quarter load keeps up.
      - ``+test=uniform`` (prints the rate), ``+test=quarter``
    * - R10. The buses of an outer SRAM cross every tile
      - With the third SRAM on the outer side of a tile, its fill, merge-read

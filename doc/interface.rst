@@ -45,8 +45,9 @@ Clocks and resets
 
 Each reset is synchronized into both clock domains by two flip-flops and then
 acts as a synchronous reset, so both clocks must run while a reset is
-asserted. The core reset is registered once more next to each tile and again
-inside it.
+asserted. While both resets are high and no APB transfer is open, either
+clock may stop. The core reset is registered once more next to each tile and
+again inside it.
 
 * ``rst_n`` must stay low for at least 64 ``clk`` cycles and at least 4
   ``pclk`` cycles. It clears the feeder, all tiles, the request ports, the
@@ -66,9 +67,9 @@ What the ports show around a core reset, counting rising ``clk`` edges:
      - Port behavior
    * - ``rst_n`` falls
      - ``host_ready`` is low from the third edge and every ``reqN_valid``
-       from the fourth. Beats accepted before then are lost, and request
-       beats sent before then reach controllers that are in reset
-       themselves. A request can end after its first beat
+       and ``reqN_last`` from the fourth. Beats accepted before then are
+       lost, and request beats sent before then reach controllers that are
+       in reset themselves. A request can end after its first beat
    * - ``rst_n`` low
      - ``host_ready`` and every ``reqN_valid`` stay low, and ``reqN_last`` is
        low. ``reqN_credit`` is ignored from the fourth edge. A pulse before
@@ -83,15 +84,17 @@ APB transfers around a reset:
   low ends with ``apb_pslverr`` and is not performed. One whose setup phase
   ends after ``rst_n`` has risen is performed normally.
 * A transfer that is open when ``rst_n`` falls ends with ``apb_pslverr``,
-  unless it completes by the second rising ``pclk`` edge after the fall. Such
-  an access was performed before the reset reached the core, and the reset
-  then clears its effect.
+  unless its ``apb_pready`` rises by the second rising ``pclk`` edge after
+  the fall. Such an access was performed before the reset reached the core,
+  and the reset then clears its effect.
 * A transfer that is open when ``presetn`` falls is dropped, since the APB
   master is reset with it. It may have been performed once in the core
   already. It is never performed after the reset.
 * The first access after either reset ends is performed normally. One that
   starts in the first cycles after ``presetn`` rises waits until the APB side
   has left its reset, so it takes up to two more wait states.
+* An access whose setup phase ends at the first or second rising ``pclk``
+  edge after ``rst_n`` falls or rises can take up to three more wait states.
 
 Host stream
 -----------
@@ -119,7 +122,8 @@ A beat is accepted in a cycle in which ``host_valid`` and ``host_ready`` are
 both high. A beat with ``host_keep`` zero is accepted and carries nothing.
 Lanes whose keep bit is low are ignored. Records enter the engine in lane
 order within a beat and beat order across beats. ``host_ready`` may fall at
-any time and does not depend on ``host_valid`` in the same cycle.
+any time and does not depend on ``host_valid`` in the same cycle. While
+``host_ready`` is low the host may change or withdraw the beat that it offers.
 
 The engine takes four records per cycle as long as the eight tiles stay
 evenly loaded and each batch's requests fit the request ports' rate (see
@@ -162,9 +166,11 @@ requests while ``reqN_last`` alternates. Beats of two requests never
 interleave. While ``reqN_valid`` is low, ``reqN_last``, ``reqN_addr``,
 ``reqN_mask`` and ``reqN_data`` hold the values of the last beat sent, so the
 wires to the controller stay still between requests. ``reqN_last`` is low
-after reset. The other three keep their values through a reset, and before
-the first request after power-up they are undefined. The controller reads the line, adds each masked word of the
-request to it modulo 2^32, and writes it back.
+after reset. The other three can still change at the fourth and fifth rising
+``clk`` edges after ``rst_n`` falls, and then keep their values through the
+reset. Before the first request after power-up they are undefined. The
+controller reads the line, adds each masked word of the request to it modulo
+2^32, and writes it back.
 
 Within one batch of a tile the requests come in ascending line address, and
 each line appears at most once. A mask bit is set for every word that
@@ -253,7 +259,7 @@ value.
      - Bits 4:0, the interleave select s. A write of a 32-bit value outside
        4 to 29, or a write while the engine is not idle (see Where requests
        meet), ends
-       with ``apb_pslverr`` and changes nothing
+       with ``apb_pslverr`` and changes nothing. Bits 31:5 read 0
    * - 0x004
      - ``FLUSH``
      - RW
@@ -261,7 +267,7 @@ value.
      - Write 1 to bit 0 to start a flush. The other bits are ignored. Reads
        give bit 0 high while a flush is in progress. A write of 1 while a
        flush is in progress ends with ``apb_pslverr``. A write of 0 does
-       nothing
+       nothing. Bits 31:1 read 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -294,7 +300,8 @@ value.
      - RO
      - 0
      - Cycles summed over the ports in which a request was ready and no
-       credit was held, from the last snapshot
+       credit was held, also while the port still sends the previous
+       request's second beat, from the last snapshot
 
 The reset values are those after ``rst_n``. An APB reset alone leaves every
 register as it is. The counters are 32 bits, count from the core reset and
@@ -422,9 +429,9 @@ then accepts 4 records per cycle.
 A batch with more than 32 lines is limited by its request port: its last pass
 takes two cycles per line. With uniform addresses over a large region (about
 256 lines a batch) a batch takes about 900 cycles, and three buffers per tile
-cannot overlap that with the next batch's fill, so the engine accepts about
+cannot overlap that with the next batch's fill, so the engine accepts at least
 2.3 records per cycle and holds ``host_ready`` low for the rest. At one record
-per cycle (quarter load) the engine keeps up with uniform addresses.
+per cycle with uniform addresses, ``host_ready`` stays high.
 
 Tile ports
 ----------

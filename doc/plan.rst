@@ -290,10 +290,10 @@ a large region, a batch of 256 records touches about 256 lines and takes about
 next fill. The next batch can only start merging once the current one has
 finished its last pass, because it needs the merger and a second buffer, and
 its fill buffer is full after 64 words. A tile then finishes 256 records in
-about 904 cycles, and the engine accepts about 8 x 256 / 904 = 2.3
-records per cycle, holding ``host_ready`` low for the rest. This is the
-engine's rate for such traffic. It follows from three buffers per tile and
-two-beat requests, which are fixed for this engine.
+about 904 cycles, which sets the bound on the engine's rate for such traffic
+given under Throughput in *Urtite-SAE interface*, and ``host_ready`` is held
+low for the rest. The limit follows from three buffers per tile and two-beat
+requests, which are fixed for this engine.
 
 At quarter load (one record per cycle) a tile fills a batch in 2,048 cycles,
 which is more than twice the 904 cycles of even a uniform batch, so the engine
@@ -319,16 +319,16 @@ prints two figures, which the limits bound:
      - Definition
      - Bound
    * - ``FIGURE batch_cycles N``
-     - Longest batch, from the first read of its first pass to its last
-       request beat
+     - Longest batch of 256 records, from the cycle that accepts the beat
+       carrying its 256th record to its last request beat
      - At most 480
    * - ``FIGURE records_per_kcycle N``
      - Records accepted per 1,000 cycles, from the cycle in which all tiles
-       have closed their first batch to the last beat sent
+       have closed their first batch to the last host beat accepted
      - At least 4,000
 
-The uniform full-rate run prints its accepted rate in the same way, and it is
-expected near 2.3 records per cycle.
+The uniform full-rate run prints its accepted rate in the same way, against
+the bound given under Throughput in *Urtite-SAE interface*.
 
 Clocks and modes
 ----------------
