@@ -29,6 +29,11 @@ module sae_tb;
   localparam int HOST_READY_RISE_EDGE = 7;
   localparam int RESET_SETTLE = 6;
 
+  // Wait states of an access refused in core reset, and the most that the APB
+  // side adds to an access that starts while it leaves its own reset
+  localparam int REFUSED_WAITS = 2;
+  localparam int APB_RELEASE_WAITS = 2;
+
   // The controller model's own reset synchronizer, so that credits owed for
   // requests sent before the reset still come back in its first cycles.
   localparam int CONTROLLER_RESET_LAG = 2;
@@ -602,6 +607,7 @@ module sae_tb;
 
   // APB master
   realtime apb_done_time;
+  int apb_done_waits;
 
   task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit error, output bit completed);
@@ -629,6 +635,7 @@ module sae_tb;
           error = apb_pslverr;
           rdata = apb_prdata;
           apb_done_time = $realtime;
+          apb_done_waits = waits;
           break;
         end
         waits++;
@@ -844,6 +851,7 @@ module sae_tb;
     background_active = 0;
     select_open = 0;
     apb_done_time = 0;
+    apb_done_waits = 0;
     for (int port = 0; port < PORTS; port++) begin
       first_closed[port] = 0;
       open_count[port] = 0;

@@ -336,11 +336,65 @@
     end
   endtask
 
+  // A transfer set up while rst_n is low, in the first cycles after presetn
+  // rises. presetn rises after a falling pclk edge, so the transfer's setup
+  // phase ends on the second rising pclk edge after it, and rst_n rises the
+  // given time after that edge. Both resets stay low longer than their minimums.
+  task automatic setup_in_core_reset(bit write, realtime release_delay);
+    bit [31:0] data;
+    bit error;
+    bit completed;
+    bit core_low;
+    realtime asserted;
+    string access;
+    string what;
+
+    if (write) access = "SELECT write";
+    else access = "STATUS read";
+    what = $sformatf("%s set up in core reset after an APB reset, rst_n rising %0.1f ns after the setup end",
+                     access, release_delay);
+
+    // Core reset, with presetn low for its last part
+    @(negedge clk);
+    rst_n <= 1'b0;
+    asserted = $realtime;
+    hold_reset(asserted, core_reset_ns() - APB_RESET_NS);
+    presetn <= 1'b0;
+    asserted = $realtime;
+    hold_reset(asserted, APB_RESET_NS);
+    @(posedge pclk);
+    @(negedge pclk);
+    @(negedge clk);
+    presetn <= 1'b1;
+
+    // Transfer and core release
+    fork
+      apb_transfer(write, write ? SELECT_ADDRESS : STATUS_ADDRESS, 20, data, error, completed);
+      begin
+        @(negedge pclk);
+        @(posedge pclk);
+        core_low = !rst_n;
+        #(release_delay);
+        rst_n <= 1'b1;
+      end
+    join
+
+    if (!completed) fail($sformatf("%s: dropped", what));
+    else if (error != core_low)
+      fail($sformatf("%s: pslverr %0d with rst_n %0d at the setup end", what, error, !core_low));
+    if (completed && core_low && apb_done_waits > REFUSED_WAITS + APB_RELEASE_WAITS)
+      fail($sformatf("%s: %0d wait states, expected at most %0d", what, apb_done_waits,
+                     REFUSED_WAITS + APB_RELEASE_WAITS));
+
+    apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, {"SELECT after a ", what});
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     realtime asserted;
     bit performed;
     int performed_count;
+    realtime release_delays [6] = '{0.4, 2.4, 5.0, 9.6, PCLK_PERIOD + 2.4, 2 * PCLK_PERIOD + 2.4};
 
     check_reset_values("after each reset alone from the start state");
 
@@ -368,6 +422,13 @@
     hold_reset(asserted, core_reset_ns());
     rst_n <= 1'b1;
     apb_expect(SELECT_ADDRESS, 32'h1F, SELECT_RESET, "SELECT after a write during core reset");
+
+    // Accesses set up in core reset while the APB side leaves its reset, with
+    // rst_n rising across the next pclk cycle and later
+    foreach (release_delays[i]) begin
+      setup_in_core_reset(1, release_delays[i]);
+      setup_in_core_reset(0, release_delays[i]);
+    end
 
     // Each reset asserted in each pclk cycle of one SELECT write; kind 0 is
     // the core reset, 1 the APB reset and 2 both. The core reset also moves
