@@ -98,6 +98,15 @@ counting 64 rising edges after a reset that fell between edges; a reset is
 now held from the time it was asserted. ``+test=resets`` also fails unless
 one pulse of each reset lasts exactly its minimum.
 
+*Accesses set up in core reset as the APB side leaves its reset.* With
+``rst_n`` held low, ``presetn`` falls for its last 40 ns or more and rises
+after a falling ``pclk`` edge, so that a transfer's setup phase ends on the
+second rising ``pclk`` edge after the rise, while the APB side's copy of
+``presetn`` is still low. ``rst_n`` then rises 0.4, 2.4, 5.0 and 9.6 ns after
+that setup end, and one and two ``pclk`` cycles later, under a SELECT write of
+20 and a STATUS read. Each must end with ``apb_pslverr`` within four wait
+states, and SELECT must read 4 afterwards.
+
 *Sweep over the ``pclk`` cycles.* As before, each kind of reset falls in each
 of eight ``pclk`` cycles of a SELECT write, with ``rst_n`` also moved through
 the ``clk`` cycles inside the ``pclk`` cycle.
@@ -181,6 +190,35 @@ Gate level, run 20's final netlist      6.3 to 6.6 s            11.5 to 12.6 s
 With the new bench, sign-off's bench, coverage and mutant checks pass on the
 RTL (lines 99.1%, branches 98.95%, mutants 26 of 30 and 17 of 20 in control
 logic, as before), and its gatesim of run 20's top passes all 20 items.
+
+Access set up in the APB side's reset tail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round above failed on the RTL before 659c941 at its four points within
+the first ``pclk`` cycle after the setup end, for both accesses (20 errors),
+and passed at the later two:
+
+::
+
+  BENCH FAIL at 6822 ns: SELECT write set up in core reset after an APB reset,
+    rst_n rising 0.4 ns after the setup end: pslverr 0 with rst_n 0 at the setup end
+  BENCH FAIL at 6822 ns: ... 6 wait states, expected at most 4
+  BENCH FAIL at 6882 ns: apb read SELECT after a SELECT write set up in core reset
+    ...: 00000014, expected 00000004 under mask 0000001f
+
+``sae_apb`` counts a pending access against the pclk copy of the core reset
+and refuses it once the count reaches two, which places the judgment at the
+end of its setup phase. The count ran only when the APB side was out of its
+own reset, so an access whose setup ended at the one edge of that side's
+reset tail was counted from the next edge. Where ``rst_n`` rose within that
+``pclk`` cycle, the copy of the core reset was high again before the count
+reached two, and the access was launched into a core that had just left
+reset. Since 659c941 the count also runs in the APB side's reset branch.
+The bench's ten tests then pass (sign-off bench 14 of 14 items), with
+``+test=resets`` at 30 us simulated against 28 us, and mutants stay at 26 of
+30 and 17 of 20. A master that held ``apb_psel`` through a low ``presetn``
+could wrap the 2-bit count there, which the interface rules out and the
+bench does not try.
 
 What is still open
 ~~~~~~~~~~~~~~~~~~
