@@ -36,6 +36,8 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 23     sae       detailed route  a59f6b7  +8.4    0        +5.0     0         0       n/a       `overlap-build`_
 24     sae_tile  GDS             9d39cf8  +12.7   0        +4.1     0         n/a     18,414    `scan-port-build`_
 24     sae       global route    9d39cf8  -108.7  -508.4   +1.9     0         n/a     n/a       `scan-port-build`_
+25     sae_tile  GDS, sign-off   53b8e57  +12.7   0        +4.1     0         0       18,414    `apb-tail-build`_
+25     sae       GDS, sign-off   53b8e57  +7.1    0        +1.9     0         0       357,450   `apb-tail-build`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -86,7 +88,12 @@ was replaced. Run 24 is ``make signoff`` on a clean checkout of 9d39cf8,
 with the recipe's last steps run by hand; its tile's row gives the final
 stage's own extracted figures (the area is the outline in um2), and its top's
 row the global route after repair, the stage reached when this table was
-written (its detailed route was running).
+written; its detailed route reached 0 violations, and the session then ended
+the run. Run 25 is ``make signoff`` on a clean checkout of 53b8e57, with the
+tile's sign-off moved beside the top's detailed route. Both rows give the
+final stages' extracted figures and the sign-off drc check (the areas are the
+outlines in um2). The tile's sign-off passes; the top's fails on port skew
+and on three slew pins (record).
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -115,3 +122,4 @@ written (its detailed route was running).
 .. include:: power-attempts.rst
 .. include:: overlap-build.rst
 .. include:: scan-port-build.rst
+.. include:: apb-tail-build.rst
