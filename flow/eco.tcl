@@ -137,6 +137,29 @@ proc swap {inst flavor} {
   return $master
 }
 
+# Worst slew (ps) at a cell's outputs and at the standard-cell pins that they drive. A
+# hold swap to RVT weakens the driver, and run 25 ended with _51370_ (INVx3, RVT) at
+# 326.2 ps against the Liberty's 320 ps on a 150 um net into a tile. The tiles' views
+# set no transition limit of their own on their inputs.
+proc cell_slew_ps {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![string match *_ASAP7_75t_* [[[$load getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [sta::find_pin [$load getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+    }
+  }
+  return $worst
+}
+
 # Worst failing endpoint not given up yet, or nothing
 proc next_end {type corner} {
   global eco_margin_ps given_up
@@ -167,13 +190,18 @@ proc mend {type corner flavor other_type other_corner} {
   set met 0
   foreach inst $cells {
     set local [expr {min(0.0, [through_ps $inst $other_type])}]
+    set slew [expr {[info exists ::eco_slew_limit_ps] ? [cell_slew_ps $inst] : 0.0}]
     set old [swap $inst $flavor]
     if {$old eq ""} {
       continue
     }
     # Neither the design's worst slack of the other check nor that through this cell
-    # may fall below where it stood
-    if {[worst_ps $other_corner $other_type] < $floor || [through_ps $inst $other_type] < $local} {
+    # may fall below where it stood, and the cell's slew stays under the guard band
+    set slew_held 1
+    if {[info exists ::eco_slew_limit_ps]} {
+      set slew_held [expr {[cell_slew_ps $inst] <= max($slew, $::eco_slew_limit_ps - $::eco_slew_guard_ps)}]
+    }
+    if {[worst_ps $other_corner $other_type] < $floor || [through_ps $inst $other_type] < $local || !$slew_held} {
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
       continue
     }
@@ -203,6 +231,65 @@ foreach corner $corners {
 }
 set timed_out [expr {[clock seconds] >= $eco_deadline}]
 
+# Slew, where the level's ECO settings give a limit
+# Drivers still over the limit, or within the guard band of it, take the faster flavour of
+# the same footprint (RVT to LVT, LVT to SLVT), kept only where hold at each corner stays
+# at its floor. Rerouted nets are not repaired again after the routing ECO, and run 25
+# left three drivers into tile inputs at 320.2 to 333.4 ps at SS.
+proc slew_drivers {} {
+  set drivers {}
+  set margin [expr {$::eco_slew_limit_ps - $::eco_slew_guard_ps}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_ASAP7_75t_* [[$inst getMaster] getName]] && [cell_slew_ps $inst] > $margin} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
+proc faster_flavor {master} {
+  foreach {from to} {R L L SL} {
+    if {[string match *_ASAP7_75t_$from $master]} {
+      return $to
+    }
+  }
+  return ""
+}
+
+set slew_swaps 0
+set slew_left {}
+foreach inst [expr {[info exists eco_slew_limit_ps] ? [slew_drivers] : {}}] {
+  set floors {}
+  foreach corner $corners {
+    dict set floors $corner [expr {min(0.0, [worst_ps $corner min])}]
+  }
+  set before [cell_slew_ps $inst]
+  while {[cell_slew_ps $inst] > $eco_slew_limit_ps - $eco_slew_guard_ps} {
+    set flavor [faster_flavor [[$inst getMaster] getName]]
+    set old [expr {$flavor eq "" ? "" : [swap $inst $flavor]}]
+    if {$old eq ""} {
+      break
+    }
+    set held 1
+    foreach corner $corners {
+      if {[worst_ps $corner min] < [dict get $floors $corner]} {
+        set held 0
+      }
+    }
+    if {!$held} {
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+      break
+    }
+    lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    incr slew_swaps
+  }
+  set after [cell_slew_ps $inst]
+  utl::info FLW 6 [format "slew at %s (%s): %.1f to %.1f ps" [$inst getName] [[$inst getMaster] getName] $before $after]
+  if {$after > $eco_slew_limit_ps} {
+    lappend slew_left [$inst getName]
+  }
+}
+
 set file [open $out/eco_swaps.tcl w]
 puts $file "# Vt swaps of the ECO stage, applied to the routed database"
 puts $file "set db \[ord::get_db\]"
@@ -212,7 +299,7 @@ foreach entry $swaps {
 }
 close $file
 set stop [expr {$timed_out ? "$setup_stop, stopped after $eco_minutes min" : $setup_stop}]
-report_slacks $summary "after [llength $swaps] swaps, [dict size $given_up] hold endpoints of the last corner left$stop"
+report_slacks $summary "after [llength $swaps] swaps ($slew_swaps for slew, [llength $slew_left] drivers still over the slew limit), [dict size $given_up] hold endpoints of the last corner left$stop"
 tee -file $summary -append -quiet {report_check_types -max_slew -max_capacitance -violators}
 
 exec env ECO_APPLY=1 openroad -no_init -exit $::env(FLOW_DIR)/eco.tcl > $out/eco_apply.log 2>@1

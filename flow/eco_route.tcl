@@ -42,6 +42,9 @@ if {![info exists eco_skew_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
+if {![info exists eco_port_window_ps]} {
+  set eco_port_window_ps 25
+}
 if {![info exists eco_route_iterations]} {
   set eco_route_iterations $route_end_iteration
 }
@@ -318,6 +321,122 @@ proc delay_gate_clocks {} {
   close $report
 }
 
+# Port registers that the clock tree left early get delay buffers ahead of their clock
+# pins. Port budgets count from the mean clock arrival of the port registers, which the
+# specification holds within 50 ps. Run 25 hung the host-port keep registers and
+# host_ready on the ungated tree at 562 to 601 ps (SS, halfway between early and late
+# arrival), while the host data registers behind their lane gates and the request ports
+# came at a mean of 692 ps. Registers that end a timed path from an input or start one to
+# an output, clocked by clk and more than eco_port_window_ps ahead of that mean, are
+# grouped by clock net, and each group gets a chain of delay buffers of its own.
+proc arrival_mid_ps {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $found clk ss]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $found clk ss]}]
+}
+
+proc port_register_pins {} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -from [all_inputs -no_clocks] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$path_end is_path_delay] || ![$path_end is_check]} {
+      continue
+    }
+    set clock_pin [sta::find_pin [get_full_name [get_cells -of_objects [[$path_end path] pin]]]/CLK]
+    if {$clock_pin ne "NULL"} {
+      dict set found [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  set outputs {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -to [all_outputs] -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    if {![$path_end is_path_delay]} {
+      lappend outputs [[$path_end path] pin]
+    }
+  }
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+      dict set found [get_full_name $pin] $pin
+    }
+  }
+  set pins {}
+  dict for {name pin} $found {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[arrival_mid_ps $pin] ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc delay_port_registers {} {
+  global eco_port_window_ps delay_buffer delay_step_ps
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [port_register_pins]
+  if {![llength $pins]} {
+    error "no clk port register has a propagated clock arrival"
+  }
+  set inserted 0
+  set delayed {}
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lmap pin $pins {arrival_mid_ps $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {!$round} {
+      set first [format "%d port registers at %.1f to %.1f ps, mean %.1f ps" [llength $pins] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    }
+
+    # Early registers by clock net
+    set groups {}
+    foreach pin $pins arrival $arrivals {
+      if {$arrival < $mean - $eco_port_window_ps} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival $inst]
+      }
+    }
+    if {![dict size $groups]} {
+      break
+    }
+    dict for {net members} $groups {
+      set sum 0.0
+      set sx 0
+      set sy 0
+      set loads {}
+      foreach member $members {
+        lassign $member pin arrival inst
+        set sum [expr {$sum + $arrival}]
+        lassign [$inst getLocation] x y
+        incr sx $x
+        incr sy $y
+        lappend loads $pin
+        dict set delayed [get_full_name $pin] 1
+      }
+      set count [llength $members]
+      set deficit [expr {$mean - $sum / $count}]
+      set x [expr {double($sx) / $count / $dbu}]
+      set y [expr {double($sy) / $count / $dbu + 1.08}]
+      for {set k 0} {$k < max(1, round($deficit / $delay_step_ps))} {incr k} {
+        set tag eco_port_$inserted
+        insert_buffer -buffer_cell $delay_buffer -net [lindex [get_nets -of_objects [lindex $loads 0]] 0] -load_pins $loads -buffer_name $tag -net_name ${tag}_net -location [list [expr {$x - 1.5 * ($k + 1)}] $y]
+        incr inserted
+      }
+    }
+  }
+  set arrivals [lmap pin $pins {arrival_mid_ps $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set report [open $::summary a]
+  puts $report "  $first"
+  puts $report [format "  %d delay buffers ahead of %d port registers; now %.1f to %.1f ps, mean %.1f ps" $inserted \
+    [dict size $delayed] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+  close $report
+}
+
 proc report_figures {title} {
   report_slacks $::summary $title
   set report [open $::summary a]
@@ -388,6 +507,10 @@ if {$step eq "place"} {
   if {"skew" in $eco_repairs} {
     delay_gate_clocks
     report_figures "after delaying the clocks of gates with enables short of the skew margin, new nets without wires"
+  }
+  if {"ports" in $eco_repairs} {
+    delay_port_registers
+    report_figures "after delaying the clocks of early port registers, new nets without wires"
   }
   if {"setup" in $eco_repairs} {
     repair_timing -setup -setup_margin $eco_setup_margin

@@ -7,7 +7,10 @@
 # on SLVT cells already. The repairs run on the routed database's extracted parasitics,
 # and a new net has none until the next extraction, so each margin stands in for its wire.
 set eco_route 1
-set eco_repairs {design slew skew setup hold}
+set eco_repairs {design slew skew ports setup hold}
+# Port registers more than this ahead of the port registers' mean clock arrival at SS get
+# delay buffers ahead of their clock pins (flow/eco_route.tcl)
+set eco_port_window_ps 25
 set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_setup_margin 8
@@ -23,3 +26,8 @@ set eco_skew_margin 40
 # A delay buffer may not make any sink below its gate later than the level's latest
 # register or SRAM clock pin was before the first buffer
 set eco_skew_keep_latest 1
+# The kit's Liberty limits every cell pin to a 320 ps transition. The swaps keep each
+# cell they touch this far under it, and drivers above that take a faster flavour
+# (flow/eco.tcl).
+set eco_slew_limit_ps 320
+set eco_slew_guard_ps 4
