@@ -166,12 +166,18 @@ slew limit, delay buffers ahead of the clock pins of clock gates whose
 enables have less than 40 ps of setup slack at SS (useful skew, each buffer
 kept only where the enable gains, neither setup nor hold falls below its
 floor and no sink below the gate ends later than the top's latest register or
-SRAM clock pin before the first buffer), setup repair and hold repair, then placement of the new cells alone
+SRAM clock pin before the first buffer), delay buffers ahead of the clock
+pins of `clk` port registers more than 25 ps ahead of the port registers'
+mean arrival at SS (the host keep registers and `host_ready`, which sit on the
+ungated branch while the host data registers load behind the lane clock
+gates), setup repair and hold repair, then placement of the new cells alone
 and an incremental route. It times SS, FF and TT, with the tile's slow view
 standing in for its typical one as in sign-off. The router's first passes still cover the whole
 block, so this costs 1 to 1.5 hours at 14 threads. Both levels then move cells of
 failing paths between threshold voltages (SLVT for setup, RVT for hold),
-which changes no wire. The tile's routing ECO is off. At
+which changes no wire. At the top a swap must also leave the cell's slew at
+least 4 ps under the 320 ps limit, and drivers still above that take the
+faster flavour of the same cell. The tile's routing ECO is off. At
 the top, the clock-tree stage hangs the request ports' clock gates and their
 ungated registers on a trunk of their own from the `clk` pin, delayed to the
 other registers' mean arrival (`flow/cts_ports.tcl`), and repairs slew once
