@@ -38,6 +38,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 24     sae       global route    9d39cf8  -108.7  -508.4   +1.9     0         n/a     n/a       `scan-port-build`_
 25     sae_tile  GDS, sign-off   53b8e57  +12.7   0        +4.1     0         0       18,414    `apb-tail-build`_
 25     sae       GDS, sign-off   53b8e57  +7.1    0        +1.9     0         0       357,450   `apb-tail-build`_
+26     sae       GDS, sign-off   8e29e82  +7.1    0        +1.9     0         0       357,450   `port-skew-eco`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -123,3 +124,4 @@ and on three slew pins (record).
 .. include:: overlap-build.rst
 .. include:: scan-port-build.rst
 .. include:: apb-tail-build.rst
+.. include:: port-skew-eco.rst

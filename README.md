@@ -9,7 +9,7 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 25, signals on M7 and below, not signed off): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 26, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
 Release 1.0 passes sign-off at both levels. Run 22, `make signoff` on a clean checkout of
 c5c519f, repeats run 15's tile and run 21's top byte for byte in their final
@@ -32,19 +32,30 @@ arrives as the APB side leaves its own reset, which Release 1.0 performs
 (Known weaknesses, below).
 
 Run 25 is `make signoff` on a clean checkout of 53b8e57, which has all of
-these, with the tile's sign-off moved by hand beside the top's detailed route
-(`runs/`, build with the APB reset-tail mend). Its tile repeats runs 23 and
-24 and ends SIGNOFF PASS (27 checks passed; setup +12.7 ps, hold +4.1 ps,
-12.51 mW). Its top routes to 0 violations and, after its ECO stage, reads
-setup +7.1 ps at SS and hold +1.9 ps at FF, extracted, with the tile clock
-pins at 440.7 to 484.0 ps at SS. Its sign-off fails on two checks, now listed
-in `signoff/pending`: port skew at `clk`, 129.9 ps at SS against 50 ps, where
-the host keep registers stay on the ungated branch while the host data
-registers moved behind the lane clock gates; and three data pins at 320.2 to
-333.4 ps of slew against 320 ps. So the top of a59f6b7 and later, and the RTL
-mend of 659c941, are not signed off. `make views` and `make checks` have no
-figures from run 25; every figure below that does not name run 25 is run
-22's, from c5c519f.
+these (`runs/`, build with the APB reset-tail mend). Its tile ends SIGNOFF
+PASS (27 checks passed; setup +12.7 ps, hold +4.1 ps, 12.51 mW). Its top
+routes to 0 violations but failed sign-off on port skew at `clk` (129.9 ps
+at SS, where the host keep registers stayed on the ungated branch while the
+host data registers moved behind the lane clock gates) and on three data
+pins at 320.2 to 333.4 ps of slew.
+
+Run 26 reruns the top's ECO and final stages on run 25's routed top with
+8e29e82, whose routing ECO delays the clocks of early port registers and
+whose swaps keep the slew limit (`runs/`, top ECO for port skew and slew).
+The tile's ECO stage wrote the same database as run 25's, so run 25's tile
+sign-off stands for it. The top's sign-off (`signoff run signoff/sae.toml
+-D flow=build/flow -j 10` at 50924de) ends SIGNOFF PASS (30 checks passed): setup +7.1 ps
+at SS, hold +1.9 ps at FF, port skew 42.3 ps at SS, worst data-pin slew
+316.0 ps, 229.6 mW at TT. So both levels of a59f6b7 and later, with the RTL
+mend of 659c941, pass sign-off: the tile in run 25 and the top in run 26.
+These are not one `make signoff` from a clean checkout, since run 26 reuses
+run 25's databases up to the top's detailed route, whose inputs did not
+change after 53b8e57; a whole `make signoff` of 8e29e82 or later has not run.
+`make views` on runs 25 and 26 passes (30 files), and of `make checks` on them
+`check-xsim`, `check-gating`, `check-scanshift`, `check-floorplan-figures` and
+`check-views` pass, while `check-clock` (754.4 ps flat), `check-power` (quarter
+load 44.2%) and `check-timing` (hold at FF -3.2 ps on request-port outputs)
+fail and are listed in `signoff/pending`. Every figure below that names no later run is run 22's, from c5c519f.
 
 ## Targets and results
 
@@ -62,12 +73,12 @@ The runs are described in `runs/`.
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | +23.4 ps at SS (TT +61.8 ps, FF +251.1 ps), after the routing ECO's 14 delay buffers on 7 clock-gate clocks | run 21, sign-off | met |
-| Hold, top | met | +11.2 ps (SS), +7.2 ps (TT), +2.2 ps (FF) | run 21, sign-off | met |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 810.6 ps and 225.4 ps flat at SS (`make check-clock`, run 15 tile in run 21 top, both extracted; lowest insertion 785.2 ps in run 17; three clock structures tried, `signoff/pending`) | runs 15 and 21 | open |
+| Setup at SS with 5% OCV, top | met | +7.1 ps at SS (TT +47.0 ps, FF +252.4 ps); run 21 +23.4 ps | run 26, sign-off | met |
+| Hold, top | met | +3.2 ps (SS), +6.4 ps (TT), +1.9 ps (FF) | run 26, sign-off | met |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 754.4 ps and 227.1 ps flat at SS (`make check-clock`, run 25 tile in run 26 top, both extracted; run 22 810.6 and 225.4 ps; three clock structures tried, `signoff/pending`) | runs 25 and 26 | open |
 | Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 46.3 ps (run 21) | runs 15 and 21, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 45.4 ps at SS, 37.5 ps at TT, 35.0 ps at FF (run 21) | sign-off | met |
-| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 318.1 ps at SS (run 21) | sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 42.3 ps at SS, 26.6 ps at FF (run 26) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 316.0 ps at SS (run 26) | sign-off | met |
 | Port buffers | every port buffered | tile passes (run 15); top passes (run 21, a buffer ahead of each `scan_out`) | sign-off | met |
 | Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 21, sign-off | met |
 | DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 21, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 21, sign-off | met on the windows checked |
@@ -77,8 +88,8 @@ The runs are described in `runs/`.
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 21) | sign-off | met |
 | SLVT share | at most 32% | 2.9% over both levels (629,732 cells) | `make check-gating`, run 15 tile and run 21 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 21 | met |
-| Idle power | at most 15% of full load | 14.8% of 154.9 mW (22.9 mW) | `make check-power`, run 15 tile and run 21 top, extracted | met, by 0.2 point |
-| Quarter-load power | at most 40% of full load | 47.5% (73.6 mW); three changes judged at the clock tree, the best two estimated together at 44.7% and built in run 23 (`runs/`, quarter-load power) | same | open |
+| Idle power | at most 15% of full load | 13.7% of 152.3 mW (20.9 mW); run 22 14.8% | `make check-power`, run 25 tile and run 26 top, extracted | met |
+| Quarter-load power | at most 40% of full load | 44.2% (67.3 mW); run 22 47.5%, before the two changes of a59f6b7 (`runs/`, quarter-load power) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.7% at the tile (run 15) | sign-off, landing run | met |
@@ -89,8 +100,9 @@ The runs are described in `runs/`.
 The power figures come from `make check-power` on the final netlists and
 their extracted parasitics of run 15's tile and run 21's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
-12) puts 71.6% of idle power in the clock tree above the gates. Flat timing (`make check-timing` on runs 15 and 21) meets setup and hold in
-both modes at SS and FF.
+12) puts 71.6% of idle power in the clock tree above the gates. Flat timing (`make check-timing`) met setup and hold in
+both modes at SS and FF on runs 15 and 21; on run 26 it misses hold at FF by
+3.2 ps on request-port outputs (`signoff/pending`).
 The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
@@ -119,7 +131,7 @@ Open items stand in `signoff/pending` with their figures.
 | `sae_tile` | 109.3 x 168.5 um (runs 15 to 23) | 65.8% routed (run 23) | 69,236 placed cells (run 23) | 16,703 |
 | `sae` | 488.2 x 732.2 um (run 17) | 53.7% at floorplan, tiles and SRAMs at full area | 102,871 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 23's tile and run 25's top (generated by the final stage of the flow).
+The pictures are of run 23's tile and run 26's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -132,7 +144,7 @@ which the power breakdown showed moving all four lanes at quarter load
 APB crossing counts an access that arrives while the APB side leaves its own
 reset against the core reset, since a case of the resets test showed such an
 access performed although `rst_n` was low at the end of its setup phase
-(`runs/`, reset review). No routed build has this change yet. The gate-level
+(`runs/`, reset review). Runs 25 and 26 carry it. The gate-level
 failure at the top was cured in the bench (`runs/`, reset review).
 
 ## Building and testing
@@ -252,14 +264,14 @@ The project's own checks cover what `signoff` does not:
 
 | Target | Check | Last result |
 |---|---|---|
-| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass (run 22) |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 22 (as runs 15 and 21): 2.9% SLVT, 98.4% gated |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 22 (as runs 15 and 21): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
-| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (run 22) |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 810.6 ps and 225.4 ps (run 22, as run 15 tile in run 21 top, both extracted; run 20 846.7 and 261.8 ps) |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 154.9 mW, quarter 47.5%, idle 14.8% (run 22, as run 15 tile in run 21 top; run 20 top 155.9 mW, 47.5%, 14.7%) |
-| `check-views` | Every port arc of both levels' Liberty views, late and early files, at SS and FF against flat timing from the clock ports | pass: 0 of 22,336 values at the top and 0 of 10,976 at the tile kinder than flat, at SS and at FF (run 22, views of 535f643); before ee382e0, 11,060 of 11,168 were kinder, by up to 133.8 ps (`runs/`, views against flat timing) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass: func setup +8.9 ps and hold +3.0 ps at SS, hold +3.1 ps at FF; shift hold +1.5 ps at FF; no unconstrained endpoint in both modes (run 22, as run 15 tile in run 21 top; run 20 missed shift output hold at FF by 1.2 ps) |
+| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass (run 26; run 22) |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 26: 2.8% SLVT, 98.4% gated (run 22: 2.9%, 98.4%) |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 26 (as run 22): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (runs 22 and 26) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 754.4 ps and 227.1 ps (run 26, run 25 tile in run 26 top, both extracted); run 22 810.6 and 225.4 ps |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 152.3 mW, quarter 44.2%, idle 13.7% (run 26, run 25 tile in run 26 top); run 22 154.9 mW, 47.5%, 14.8% |
+| `check-views` | Every port arc of both levels' Liberty views, late and early files, at SS and FF against flat timing from the clock ports | pass: 0 of 22,336 values at the top and 0 of 10,976 at the tile kinder than flat, at SS and at FF (run 26, as run 22); before ee382e0, 11,060 of 11,168 were kinder, by up to 133.8 ps (`runs/`, views against flat timing) |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: func hold -3.2 ps at FF (TNS -75.8 ps) on 39 request-port outputs, setup +12.7 ps and hold +9.6 ps at SS, shift hold +11.0 ps at FF (run 26, `signoff/pending`); run 22 passed with hold +3.1 ps at FF |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
@@ -336,8 +348,8 @@ Known weaknesses, outside sign-off and `make checks`:
   side is still leaving its own reset and `rst_n` rises within the next
   `pclk` cycle: a SELECT write is performed and a read ends without
   `apb_pslverr`, after 6 wait states. 659c941 mends it in the RTL, and the
-  resets test checks it; no signed-off layout has the mend yet (run 25's top
-  fails sign-off on other checks).
+  resets test checks it, and runs 25 (tile) and 26 (top) are signed off
+  with it.
 - Since 659c941 the APB side counts a pending access in its own reset too. A
   master that held `apb_psel` high through a low `presetn`, which the
   interface rules out, could wrap that 2-bit count; the bench does not try it.
