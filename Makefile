@@ -205,6 +205,11 @@ $(TILE)/eco.sig $(TOP)/eco.sig $(TILE)/final.sig $(TOP)/final.sig: flow/rvt.tcl
 $(TILE)/eco.sig $(TOP)/eco.sig: flow/eco_route.tcl
 $(TOP)/eco.sig: flow/eco_sae.tcl
 
+# The top's ECO stage also times its ports flat, through the tile's netlist and extraction
+$(TILE)/final.v $(TILE)/final_ss.spef $(TILE)/final_ff.spef: $(TILE)/final.odb
+$(TOP)/eco.sig: flow/flat_budgets.tcl flow/flat_reference.tcl flow/boundary_spef.tcl constraints/sae_shift.sdc \
+	$(TILE)/final.v $(TILE)/final_ss.spef $(TILE)/final_ff.spef
+
 # The final stage writes the tile's views, one corner per session
 $(TILE)/final.sig: flow/lef_outline.tcl
 $(TILE)/final_views/sae_tile.lef $(TILE)/final_views/sae_tile_ss.lib $(TILE)/final_views/sae_tile_ff.lib: $(TILE)/final.odb

@@ -65,6 +65,10 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+if {[info exists eco_flat_budgets] && $eco_flat_budgets} {
+  source $::env(FLOW_DIR)/flat_budgets.tcl
+  add_flat_budgets $out/eco.spef eco
+}
 report_slacks $summary [expr {$eco_route ? "after the routing ECO, extracted" : "routed, extracted"}]
 
 set eco_margin_ps 3

@@ -466,6 +466,10 @@ if {$step eq "place"} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  if {[info exists eco_flat_budgets] && $eco_flat_budgets} {
+    source $::env(FLOW_DIR)/flat_budgets.tcl
+    add_flat_budgets $out/eco_route.spef eco_route
+  }
   report_figures "routed, extracted"
 
   # Placement and connections as routed

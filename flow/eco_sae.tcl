@@ -31,3 +31,6 @@ set eco_skew_keep_latest 1
 # (flow/eco.tcl).
 set eco_slew_limit_ps 320
 set eco_slew_guard_ps 4
+# Port budgets also count from the flat reference, the tiles' flops included, in the
+# repairs and the swaps (flow/flat_budgets.tcl)
+set eco_flat_budgets 1
