@@ -7,6 +7,18 @@
 # to 3.2 ps. Each corner and mode is timed flat in a session of its own, and every port
 # delay of the clock is set again so that it covers both references at every corner.
 
+# A session's output goes to its log, and its exit code is kept once it ends
+proc flat_session_output {channel log} {
+  puts -nonewline $log [read $channel]
+  if {[eof $channel]} {
+    fconfigure $channel -blocking 1
+    set code [catch {close $channel} message]
+    close $log
+    set ::flat_session_code($channel) [list $code $message]
+    incr ::flat_session_ended
+  }
+}
+
 proc flat_reference_arrivals {spef tag} {
   global out
   set netlist $out/${tag}_flat.v
@@ -23,8 +35,8 @@ proc flat_reference_arrivals {spef tag} {
   }
   set found {}
   set running {}
-  while {[llength $queue] || [llength $running]} {
-    while {[llength $queue] && [llength $running] < 3} {
+  while {[llength $queue] || [dict size $running]} {
+    while {[llength $queue] && [dict size $running] < 3} {
       lassign [lindex $queue 0] corner mode
       set queue [lrange $queue 1 end]
       set report $out/${tag}_flat_${corner}_$mode.txt
@@ -33,19 +45,28 @@ proc flat_reference_arrivals {spef tag} {
         TOP_SPEF=$spef TILE_NETLIST=$tile/final.v TILE_SPEF=$tile/final_$corner.spef \
         LIB_DIR=$::env(LIB_DIR) FLOW_HOME=$::env(FLOW_HOME) FLOW_DIR=$::env(FLOW_DIR) REPORT=$report \
         sta -no_init -no_splash -threads 2 -exit $::env(FLOW_DIR)/flat_reference.tcl]
-      lappend running [list [open "| $command > $out/${tag}_flat_${corner}_$mode.log 2>@1" r] $report]
+      set channel [open "|$command 2>@1" r]
+      fconfigure $channel -blocking 0
+      set log [open $out/${tag}_flat_${corner}_$mode.log w]
+      fileevent $channel readable [list flat_session_output $channel $log]
+      dict set running $channel $report
     }
-    lassign [lindex $running 0] channel report
-    set running [lrange $running 1 end]
-    if {[catch {close $channel} message] || ![file exists $report]} {
-      error "flat timing session for $report failed: $message"
+    vwait ::flat_session_ended
+    foreach channel [array names ::flat_session_code] {
+      set report [dict get $running $channel]
+      lassign $::flat_session_code($channel) code message
+      unset ::flat_session_code($channel)
+      dict unset running $channel
+      if {$code || ![file exists $report]} {
+        error "flat timing session for $report failed: $message"
+      }
+      set handle [open $report]
+      foreach line [split [string trim [read $handle]] "\n"] {
+        lassign $line clock mode corner registers mean middle pin early late
+        dict set found $clock [list $corner $mode] [list [expr {1e-12 * $early}] [expr {1e-12 * $late}]]
+      }
+      close $handle
     }
-    set handle [open $report]
-    foreach line [split [string trim [read $handle]] "\n"] {
-      lassign $line clock mode corner registers mean middle pin early late
-      dict set found $clock [list $corner $mode] [list [expr {1e-12 * $early}] [expr {1e-12 * $late}]]
-    }
-    close $handle
   }
   return $found
 }
