@@ -87,7 +87,7 @@ flat_dir = $(VIEWS_OUT)/logs/$(1)/flat
 flat_netlists = $(if $(filter sae,$(1)),sae/sae.v sae/sae_$(2).spef) sae_tile/sae_tile.v sae_tile/sae_tile_$(2).spef
 
 define flat_lib
-$(VIEWS_OUT)/logs/$(1)/flat_$(2).sig: scripts/views_flat.tcl scripts/flat_boundary.tcl scripts/timing_flat.tcl \
+$(VIEWS_OUT)/logs/$(1)/flat_$(2).sig: scripts/views_flat.tcl flow/boundary_spef.tcl \
 	constraints/$(1)_func.sdc \
 	$(addprefix $(VIEWS_OUT)/,$(call flat_netlists,$(1),$(2))) $(call clock_slews,$(1),$(2)) $(call kit_libs,$(2)) $(SRAM_LIB)
 $(call flat_dir,$(1))/flat_$(2).txt: $(VIEWS_OUT)/logs/$(1)/flat_$(2).sig

@@ -476,7 +476,7 @@ if {$session eq "flat"} {
     close $channel
   }
 
-  source $root/scripts/flat_boundary.tcl
+  source $root/flow/boundary_spef.tcl
 
   set top_spef $views/sae/sae_$corner.spef
   set tile_spef $views/sae_tile/sae_tile_$corner.spef

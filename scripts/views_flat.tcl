@@ -10,7 +10,7 @@ proc refuse {reason} {
   exit 1
 }
 
-source [file join [file dirname [info script]] flat_boundary.tcl]
+source [file join [file dirname [file dirname [info script]]] flow boundary_spef.tcl]
 
 # Libraries of the corner
 set libs [glob -nocomplain $::env(LIB_DIR)/asap7sc7p5t_*_{LVT,SLVT,RVT}_[string toupper $corner]_nldm_*.lib]
