@@ -39,6 +39,7 @@ Run    Level     Stage reached   Commit   WNS ps  TNS ps   Hold ps  Overflow  DR
 25     sae_tile  GDS, sign-off   53b8e57  +12.7   0        +4.1     0         0       18,414    `apb-tail-build`_
 25     sae       GDS, sign-off   53b8e57  +7.1    0        +1.9     0         0       357,450   `apb-tail-build`_
 26     sae       GDS, sign-off   8e29e82  +7.1    0        +1.9     0         0       357,450   `port-skew-eco`_
+27     sae       GDS, sign-off   64cb291  +7.2    0        +2.0     0         0       357,450   `flat-port-budgets`_
 =====  ========  ==============  =======  ======  =======  =======  ========  ======  ========  =======================
 
 Area is the cell area that OpenROAD reports (at the top with tiles and
@@ -94,7 +95,10 @@ the run. Run 25 is ``make signoff`` on a clean checkout of 53b8e57, with the
 tile's sign-off moved beside the top's detailed route. Both rows give the
 final stages' extracted figures and the sign-off drc check (the areas are the
 outlines in um2). The tile's sign-off passes; the top's fails on port skew
-and on three slew pins (record).
+and on three slew pins (record). Runs 26 and 27 run the top's ECO and
+final stages again on copies of run 25's build, with 8e29e82 and 64cb291;
+their rows give the final stage's extracted figures and the sign-off drc
+check.
 
 .. include:: tile-first-placement.rst
 .. include:: top-first-placement.rst
@@ -125,3 +129,4 @@ and on three slew pins (record).
 .. include:: scan-port-build.rst
 .. include:: apb-tail-build.rst
 .. include:: port-skew-eco.rst
+.. include:: flat-port-budgets.rst

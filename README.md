@@ -9,7 +9,7 @@ for 1.0 GHz at SS (0.63 V, 100 C) as two levels: the tile `sae_tile`, placed
 eight times, and the top `sae` with the feeder, 24 run buffers
 (`fakeram7_64x256`), the request ports and the APB registers.
 
-![Top level after routing (run 26, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
+![Top level after routing (run 27, signals on M7 and below): four rows of two tiles with three SRAM columns each](doc/images/sae_final.png)
 
 Release 1.0 passes sign-off at both levels. Run 22, `make signoff` on a clean checkout of
 c5c519f, repeats run 15's tile and run 21's top byte for byte in their final
@@ -55,7 +55,23 @@ change after 53b8e57; a whole `make signoff` of 8e29e82 or later has not run.
 `check-xsim`, `check-gating`, `check-scanshift`, `check-floorplan-figures` and
 `check-views` pass, while `check-clock` (754.4 ps flat), `check-power` (quarter
 load 44.2%) and `check-timing` (hold at FF -3.2 ps on request-port outputs)
-fail and are listed in `signoff/pending`. Every figure below that names no later run is run 22's, from c5c519f.
+fail; the last was mended in run 27.
+
+Run 27 reruns the top's ECO and final stages on the same routed top with
+64cb291, whose ECO stage also holds the port budgets against the flat
+reference, the tiles' flops included (`runs/`, top ECO against the flat port
+reference). The tile's ECO stage again wrote the same database, so run 25's
+tile sign-off stands. The routing ECO added 508 hold buffers on outputs. The
+top's sign-off (`signoff run signoff/sae.toml -D flow=build/flow -j 10` at
+64cb291) ends SIGNOFF PASS (30 checks passed): setup +7.2 ps at SS, hold
++3.2, +6.4 and +2.0 ps at SS, TT and FF, port skew 42.4 ps at SS, worst
+data-pin slew 316.0 ps, 229.6 mW at TT. `make check-timing` now passes with
+hold +5.4 ps at FF, where run 26 read -3.2 ps. Run 27 is not one `make
+signoff` from a clean checkout either; a whole `make signoff` of 8e29e82 or
+later has not run. On run 27, `check-xsim`, `check-gating`, `check-scanshift`,
+`check-floorplan-figures` and `check-timing` pass and `check-clock` fails as
+before (754.4 ps); `check-power`, `make views` and `check-views` were still
+running on it when this README was written, and their rows give run 26. Every figure below that names no later run is run 22's, from c5c519f.
 
 ## Targets and results
 
@@ -73,12 +89,12 @@ The runs are described in `runs/`.
 |---|---|---|---|---|
 | Setup at SS with 5% OCV, tile | met | +4.7 ps, extracted (TT +264 ps, FF +393 ps) | run 15, sign-off | met |
 | Hold at SS and FF, tile | met | +3.1 ps (FF) after six RVT swaps of the ECO stage, +19.3 ps (SS) | run 15, sign-off | met |
-| Setup at SS with 5% OCV, top | met | +7.1 ps at SS (TT +47.0 ps, FF +252.4 ps); run 21 +23.4 ps | run 26, sign-off | met |
-| Hold, top | met | +3.2 ps (SS), +6.4 ps (TT), +1.9 ps (FF) | run 26, sign-off | met |
-| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 754.4 ps and 227.1 ps flat at SS (`make check-clock`, run 25 tile in run 26 top, both extracted; run 22 810.6 and 225.4 ps; three clock structures tried, `signoff/pending`) | runs 25 and 26 | open |
+| Setup at SS with 5% OCV, top | met | +7.2 ps at SS (TT +47.0 ps, FF +252.4 ps); run 21 +23.4 ps | run 27, sign-off | met |
+| Hold, top | met | +3.2 ps (SS), +6.4 ps (TT), +2.0 ps (FF); flat +9.5 ps (SS) and +5.4 ps (FF) (`make check-timing`) | run 27, sign-off and flat check | met |
+| Clock insertion delay, flat | at most 590 ps, skew 100 ps | 754.4 ps and 227.0 ps flat at SS (`make check-clock`, run 25 tile in run 27 top, both extracted; run 26 754.4 and 227.1 ps; run 22 810.6 and 225.4 ps; three clock structures tried, `signoff/pending`) | runs 25 and 27 | open |
 | Clock slew | 60 ps at the clock pins (typical) | tile 41.5 ps (run 15); top 46.3 ps (run 21) | runs 15 and 21, sign-off | met |
-| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 42.3 ps at SS, 26.6 ps at FF (run 26) | sign-off | met |
-| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 316.0 ps at SS (run 26) | sign-off | met |
+| Port skew | 50 ps from the mean arrival | tile 37.4 ps (run 15); top 42.4 ps at SS, 26.6 ps at FF (run 27) | sign-off | met |
+| Slew of data pins | 320 ps | tile passes (run 15); top passes, worst 316.0 ps at SS (run 27) | sign-off | met |
 | Port buffers | every port buffered | tile passes (run 15); top passes (run 21, a buffer ahead of each `scan_out`) | sign-off | met |
 | Routing layers, top | signals up to M7 | no signal wire above M7 | runs 14 to 21, sign-off | met |
 | DRC and LVS | clean | tile clean (run 15, deck on 38 of 187 windows); top clean (run 21, deck on 726 of 3,626 windows); LVS passes at both | runs 15 and 21, sign-off | met on the windows checked |
@@ -100,9 +116,9 @@ The runs are described in `runs/`.
 The power figures come from `make check-power` on the final netlists and
 their extracted parasitics of run 15's tile and run 21's top, with the bench's
 activity. The breakdown by unit and class (`runs/`, power by unit, runs 7 and
-12) puts 71.6% of idle power in the clock tree above the gates. Flat timing (`make check-timing`) met setup and hold in
-both modes at SS and FF on runs 15 and 21; on run 26 it misses hold at FF by
-3.2 ps on request-port outputs (`signoff/pending`).
+12) puts 71.6% of idle power in the clock tree above the gates. Flat timing (`make check-timing`) meets setup and hold in
+both modes at SS and FF on run 27, as on runs 15 and 21; run 26 missed hold at
+FF by 3.2 ps on request-port outputs.
 The IR drop at the top's tile nodes comes from the analysis's picture
 of a tile, whose whole current enters at the centres of its supply pins
 (`runs/`, top with a request-port trunk).
@@ -131,7 +147,7 @@ Open items stand in `signoff/pending` with their figures.
 | `sae_tile` | 109.3 x 168.5 um (runs 15 to 23) | 65.8% routed (run 23) | 69,236 placed cells (run 23) | 16,703 |
 | `sae` | 488.2 x 732.2 um (run 17) | 53.7% at floorplan, tiles and SRAMs at full area | 102,871 own after global route, 8 tiles, 24 SRAMs | 6,231 own |
 
-The pictures are of run 23's tile and run 26's top (generated by the final stage of the flow).
+The pictures are of run 23's tile and run 27's top (generated by the final stage of the flow).
 
 ## RTL freeze
 
@@ -184,8 +200,14 @@ mean arrival at SS (the host keep registers and `host_ready`, which sit on the
 ungated branch while the host data registers load behind the lane clock
 gates), setup repair and hold repair, then placement of the new cells alone
 and an incremental route. It times SS, FF and TT, with the tile's slow view
-standing in for its typical one as in sign-off. The router's first passes still cover the whole
-block, so this costs 1 to 1.5 hours at 14 threads. Both levels then move cells of
+standing in for its typical one as in sign-off. Its port budgets also cover
+the flat reference: flat timing counts them from a register near the mean
+arrival of every register, the tiles' flops included, which comes 17 to 35 ps
+later than the top's own mean. The stage times each corner and mode flat
+(`flow/flat_budgets.tcl`, about 20 minutes in each of its two timing
+sessions) and sets every port delay again so that it holds against both
+references at every corner. The router's first passes still cover the whole
+block, so this costs 1 to 2 hours at 14 threads (1 h 47 min in run 27, with its two flat timings). Both levels then move cells of
 failing paths between threshold voltages (SLVT for setup, RVT for hold),
 which changes no wire. At the top a swap must also leave the cell's slew at
 least 4 ps under the 320 ps limit, and drivers still above that take the
@@ -264,14 +286,14 @@ The project's own checks cover what `signoff` does not:
 
 | Target | Check | Last result |
 |---|---|---|
-| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass (run 26; run 22) |
-| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 26: 2.8% SLVT, 98.4% gated (run 22: 2.9%, 98.4%) |
-| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 26 (as run 22): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
-| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (runs 22 and 26) |
-| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 754.4 ps and 227.1 ps (run 26, run 25 tile in run 26 top, both extracted); run 22 810.6 and 225.4 ps |
+| `check-xsim` | Four-state simulation (Icarus): no control output unknown after reset | pass (run 27; run 22) |
+| `check-gating` | SLVT share and share of flops behind clock gates over all levels | pass, run 27: 2.8% SLVT, 98.4% gated (run 22: 2.9%, 98.4%) |
+| `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 27 (as runs 22 and 26): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
+| `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (runs 22, 26 and 27) |
+| `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 754.4 ps and 227.0 ps (run 27, run 25 tile in run 27 top, both extracted); run 22 810.6 and 225.4 ps |
 | `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 152.3 mW, quarter 44.2%, idle 13.7% (run 26, run 25 tile in run 26 top); run 22 154.9 mW, 47.5%, 14.8% |
 | `check-views` | Every port arc of both levels' Liberty views, late and early files, at SS and FF against flat timing from the clock ports | pass: 0 of 22,336 values at the top and 0 of 10,976 at the tile kinder than flat, at SS and at FF (run 26, as run 22); before ee382e0, 11,060 of 11,168 were kinder, by up to 133.8 ps (`runs/`, views against flat timing) |
-| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | fail: func hold -3.2 ps at FF (TNS -75.8 ps) on 39 request-port outputs, setup +12.7 ps and hold +9.6 ps at SS, shift hold +11.0 ps at FF (run 26, `signoff/pending`); run 22 passed with hold +3.1 ps at FF |
+| `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass, run 27: func setup +12.7 ps and hold +9.5 ps at SS, func hold +5.4 ps at FF, shift hold +35.5 ps at SS and +11.0 ps at FF; run 26 failed func hold at FF by 3.2 ps on 39 request-port outputs; run 22 passed with hold +3.1 ps at FF |
 
 The SDCs set no `set_max_transition -clock_path`, so there is no clock-path
 slew check of the project's own. Sign-off measures clock slew itself.
