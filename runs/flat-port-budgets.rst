@@ -128,9 +128,10 @@ Check                           Run 27
 ``check-floorplan-figures``     pass
 ``check-timing``                pass, hold +5.4 ps at FF
 ``check-clock``                 fail, 754.4 ps and 227.0 ps of skew at SS
+``check-power``                 fail, quarter load 44.2%, idle 13.7%
 ==============================  ==========================================
 
-``check-power``, ``make views`` and ``check-views`` were still running when
+``make views`` passes (30 files); ``check-views`` was still running when
 this record was written. The first ``make views`` stopped at once in the
 tile's flat sessions, which took the boundary procedures from the flat timing
 check's script by name; they now read ``flow/boundary_spef.tcl``.

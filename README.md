@@ -70,8 +70,9 @@ hold +5.4 ps at FF, where run 26 read -3.2 ps. Run 27 is not one `make
 signoff` from a clean checkout either; a whole `make signoff` of 8e29e82 or
 later has not run. On run 27, `check-xsim`, `check-gating`, `check-scanshift`,
 `check-floorplan-figures` and `check-timing` pass and `check-clock` fails as
-before (754.4 ps); `check-power`, `make views` and `check-views` were still
-running on it when this README was written, and their rows give run 26. Every figure below that names no later run is run 22's, from c5c519f.
+before (754.4 ps), as does `check-power` (quarter load 44.2%, as on run 26).
+`make views` passes on run 27 (30 files); `check-views` was still running on
+it when this README was written, and its row gives run 26. Every figure below that names no later run is run 22's, from c5c519f.
 
 ## Targets and results
 
@@ -104,7 +105,7 @@ The runs are described in `runs/`.
 | Outline | tile 18,420 um2, top 363,810 um2 (goals) | tile 18,414 um2 (run 15); top 357,450 um2 (run 21) | sign-off | met |
 | SLVT share | at most 32% | 2.9% over both levels (629,732 cells) | `make check-gating`, run 15 tile and run 21 top | met |
 | Flops behind clock gates | at least 90% | 98.4% over both levels (139,855 flops) | `make check-gating`, runs 15 and 21 | met |
-| Idle power | at most 15% of full load | 13.7% of 152.3 mW (20.9 mW); run 22 14.8% | `make check-power`, run 25 tile and run 26 top, extracted | met |
+| Idle power | at most 15% of full load | 13.7% of 152.3 mW (20.9 mW); run 22 14.8% | `make check-power`, run 25 tile and run 27 top, extracted (run 26 the same) | met |
 | Quarter-load power | at most 40% of full load | 44.2% (67.3 mW); run 22 47.5%, before the two changes of a59f6b7 (`runs/`, quarter-load power) | same | open |
 | `batch_cycles` | at most 480 | 475 | bench, workload | met |
 | `records_per_kcycle` | at least 4,000 | 4,000 | bench, workload | met |
@@ -291,7 +292,7 @@ The project's own checks cover what `signoff` does not:
 | `check-scanshift` | A pattern shifted through every chain of both levels' netlists | pass, run 27 (as runs 22 and 26): tile 2 chains, top 10 chains (8 through the tiles), 0 bits wrong |
 | `check-floorplan-figures` | Utilization as the specification defines it and the channels between tiles | pass: tile 58.0%, top 53.7%, channels 10.80 um (runs 22, 26 and 27) |
 | `check-clock` | Flat insertion delay and skew from `clk` to every flop and SRAM clock pin | fail: 754.4 ps and 227.0 ps (run 27, run 25 tile in run 27 top, both extracted); run 22 810.6 and 225.4 ps |
-| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 152.3 mW, quarter 44.2%, idle 13.7% (run 26, run 25 tile in run 26 top); run 22 154.9 mW, 47.5%, 14.8% |
+| `check-power` | Power at idle, quarter and full load from the bench's activity, and the two ratios | fail: full 152.3 mW, quarter 44.2%, idle 13.7% (run 27, run 25 tile in run 27 top, as run 26); run 22 154.9 mW, 47.5%, 14.8% |
 | `check-views` | Every port arc of both levels' Liberty views, late and early files, at SS and FF against flat timing from the clock ports | pass: 0 of 22,336 values at the top and 0 of 10,976 at the tile kinder than flat, at SS and at FF (run 26, as run 22); before ee382e0, 11,060 of 11,168 were kinder, by up to 133.8 ps (`runs/`, views against flat timing) |
 | `check-timing` | Flat setup and hold across the top and its eight tiles, both corners and modes | pass, run 27: func setup +12.7 ps and hold +9.5 ps at SS, func hold +5.4 ps at FF, shift hold +35.5 ps at SS and +11.0 ps at FF; run 26 failed func hold at FF by 3.2 ps on 39 request-port outputs; run 22 passed with hold +3.1 ps at FF |
 
