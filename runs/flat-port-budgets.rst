@@ -13,8 +13,8 @@ comes later. The request-port registers arrive at about 403 ps at FF (early
 arrival), so the outputs' hold bound moved 34 ps later flat than in the
 sessions that repaired them.
 
-The gap is not the same at every corner. On run 26's routed top, before the
-ECO, the flat reference and the ECO session's own reference
+The gap is not the same at every corner. On the routed top (run 25's route,
+timed by run 27's ECO stage before its repairs), the flat reference and the ECO session's own reference
 (``u_feeder.beat_data[137]``) read, in ps:
 
 =======  =====  ===================  =====================  ===========
@@ -45,7 +45,10 @@ closely across corners and modes (``u_apb_regs.batch_count[0]``, within
 routing ECO's repairs and the swap session both time against these budgets.
 The budgets in the SDC, the checks and the limits are unchanged.
 
-**Run 27.** The ECO and final stages of 64cb291 ran on a copy of run 26's
+**Run 27.** The first start, with eed53aa, stopped in its first flat timing,
+since Tcl cannot close a pipe whose output is redirected to a file; 64cb291
+reads each session's output by file events instead. The ECO and final stages
+of 64cb291 then ran on a copy of run 26's
 build folder, whose stages up to the top's detailed route are run 25's. The
 tile's ECO stage ran again because its script changed and wrote the same
 ``eco.odb`` as runs 25 and 26 (same SHA-256), so its final stage did not run
